@@ -1,0 +1,52 @@
+# Tringa cluster build
+
+SHELL := /bin/bash
+CORES ?= 8
+SIGNOFF ?= signoff
+
+.PHONY: all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster clean
+
+all: tile-place cluster-place
+
+# Protocol models (outside CI: needs the rumur package)
+model:
+	bash formal/run_models.sh
+
+# Test programs and expected results
+cases:
+	bash tests/make_cases.sh
+
+# Testbench on the RTL
+bench: bench-cluster bench-tile
+
+bench-cluster:
+	$(SIGNOFF) run signoff/cluster.toml -j $(CORES) --only lock,design,bench --out build/signoff/cluster.bench
+
+bench-tile:
+	$(SIGNOFF) run signoff/tile.toml -j $(CORES) --only lock,design,bench --out build/signoff/tile.bench
+
+mutants:
+	$(SIGNOFF) run signoff/cluster.toml -j $(CORES) --only mutants --out build/signoff/cluster.mutants
+
+# Constraints and taps before routing
+early: build/tile/3_place.odb build/cluster/1_synth.v
+	$(SIGNOFF) run signoff/tile.toml -j $(CORES) --early build/tile/3_place.odb --out build/signoff/tile.early
+	$(SIGNOFF) run signoff/cluster.toml -j $(CORES) --early build/cluster/1_synth.v --out build/signoff/cluster.early
+
+# Continuous integration
+ci:
+	bash .ci/checks.sh
+
+# Full sign-off of both levels, tile first
+signoff: signoff-tile signoff-cluster
+
+signoff-tile: build/tile/6_final.gds
+	$(SIGNOFF) run signoff/tile.toml -j $(CORES)
+
+signoff-cluster: build/cluster/6_final.gds
+	$(SIGNOFF) run signoff/cluster.toml -j $(CORES)
+
+clean:
+	rm -rf build/*
+
+include flow/flow.mk

@@ -1,0 +1,70 @@
+Tringa cluster integration notes
+================================
+
+The cluster is a hard macro that the chip places 64 times. This page lists
+what the chip must provide around it. Port and register tables are in
+*Tringa cluster interface*, and the behaviour behind them is in *Tringa
+compute cluster specification*.
+
+Clocks
+------
+
+``clk`` (937.5 MHz) and ``cfg_clk`` (468.75 MHz) come from the chip's clock
+generator, which divides ``cfg_clk`` from ``clk``. Their rising edges must be
+aligned at the cluster's ports within 20 ps. The cluster's constraints add
+these 20 ps to the uncertainty of every path between the two clocks, so a
+larger skew at the ports is not covered by the cluster's sign-off. Both clock
+pins are on the west edge.
+
+In scan shift mode the chip drives the 100 MHz shift clock on both ports and
+holds ``scan_en`` at 1.
+
+Resets
+------
+
+``rst_n`` is synchronous to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``. Both are
+active low and must be driven from registers in their own clock domain, with
+the input delay that the cluster's constraints state.
+
+The two ends of a mesh link must share one reset. Drive the ``rst_n`` of two
+clusters whose mesh ports are joined from the same reset register, or hold
+both clusters in reset together. A cluster in reset drops the flits that
+arrive on its mesh input and returns no credits, so a neighbour that leaves
+reset alone would lose its credits toward it.
+
+Mesh link
+---------
+
+Join ``mesh_out_flit``, ``mesh_out_valid`` and ``mesh_out_credit`` of one
+cluster to ``mesh_in_flit``, ``mesh_in_valid`` and ``mesh_in_credit`` of its
+neighbour. The link is registered at both ports. Each cluster's mesh output
+starts with eight credits, the depth of the neighbour's mesh input FIFO. If the
+far end has another depth, set ``MESH_CTRL.HOLD``, write ``MESH_CREDIT`` and
+clear ``HOLD``.
+
+A flit that leaves tile k for the mesh port arrives at the neighbour's tile k,
+and the receiving tile sees port 8 as its source. To send a store-write stream
+across the mesh, give each stream its own tag, so that up to four remote
+streams can interleave at one tile. Budgets of 427 ps at the mesh ports allow
+the wire between the two clusters and the neighbour's port registers.
+
+Power
+-----
+
+The cluster's grid is fed from the package bumps over the whole outline: a
+50 um pitch with VDD and VSS in a checkerboard. The cluster's width and height
+are multiples of 50 um, so every copy of the cluster sees the same bump
+positions. M8 and M9 carry only power, and the chip must not route signals on
+them over the cluster. The bump map is written by the flow with the layout and
+gives the feed points of the IR-drop analysis.
+
+The IR-drop limit of 3% per rail at 1.25 times peak power is shared as 0.6%
+inside each tile and 1.8% in the cluster grid at the measured peak power.
+
+Views
+-----
+
+The hand-off is the cluster's GDS, LEF, Liberty timing models for the slow and
+fast corners, netlist, SPEF and SDC, the tile's GDS, the bump and grid
+description and the IR-drop report at 1.25 times peak power. ``make handoff``
+writes them under ``build/handoff``.
