@@ -72,13 +72,19 @@ The tile implements the RV32I base instructions with these changes:
   address bits [13:2], a halfword access bits [13:1], and a jump target bits
   [13:2]. Address bits [31:14] are ignored, so the 16 KB store repeats through
   the address space.
-* An instruction that is not listed in this section is illegal. The tile stops
+* The program counter has 14 bits and sequential fetch wraps at 0x4000. A
+  link value or ``auipc`` result is the full 32-bit sum of the program counter
+  and the offset.
+* An instruction that is not listed in this section is illegal. Only the
+  exact words 0x00000073 and 0x00100073 are ``ECALL`` and ``EBREAK``; any
+  MISC-MEM word with funct3 000 is ``FENCE`` and with funct3 001 ``FENCE.I``. The tile stops
   issuing before it, older instructions complete, and the ``illegal`` status is
   set.
 
 The tile implements these CSRs with ``CSRRW``, ``CSRRS``, ``CSRRC`` and their
 immediate forms. Any other CSR number is illegal, and so is a write to
-``cycle``.
+``cycle``. As in the standard rules, ``CSRRW`` and ``CSRRWI`` always write,
+and the set and clear forms write unless their source is ``x0`` or 0.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +163,9 @@ Registers ``v30`` and ``v31`` have no storage:
   illegal: a pair or group that contains either, ``v30`` as a destination,
   ``v31`` as a source, or both sources of ``vfwmaccbf16`` on ``v30``.
 * An odd register named as a pair, or a group that is not aligned, is illegal.
+* Any other encoding in the vector opcodes is illegal: ``vm`` = 0, ``vmv.v.v``
+  with ``vs2`` other than 0, ``mew`` = 1, ``nf`` other than 0, 1, 3 or 7, a load
+  width other than 111 or a store width other than 000.
 
 Arithmetic
 ~~~~~~~~~~
@@ -167,8 +176,10 @@ kept exact (its exponent range is unbounded). For ``vfadd.vv`` it is the exact
 sum. The rules for special values are:
 
 * Subnormal inputs, BF16 or FP32, are taken as zero of the same sign.
-* A rounded result below the smallest normal FP32 magnitude becomes zero with
-  the sign of the exact value. An exact zero sum is +0, except that (-0) + (-0)
+* The exact value is first rounded to 24 significant bits with an unbounded
+  exponent. A result whose magnitude is then below the smallest normal FP32
+  value becomes zero with the sign of the exact value, and one that rounds up
+  to the smallest normal stays normal. An exact zero sum is +0, except that (-0) + (-0)
   is -0.
 * A rounded result above the largest finite FP32 value becomes infinity of its
   sign.
@@ -334,8 +345,10 @@ in MA. An issued load is never stalled.
 The banks have one write enable for all 64 bits. A byte, halfword or word
 store therefore reads its word in MA (c2), merges the new bytes in MR (c3) and
 writes the word in c4. Issue keeps that write cycle free of any other memory
-operation by issuing no memory instruction in c2, and issues no store in c1 or
-c2, so a second store never reads the word before the first has written it. A
+operation by issuing no memory instruction in c2 and no vector load or store
+in c1 (its second word would need the bank in c4). It also issues no store in
+c1 or c2, so a second store never reads the word before the first has written
+it. A
 load whose MA is c3 and whose word has a pending merge receives the merged word
 through a forwarding path. The store-write port does not write the bank of a
 pending merge between its read and its write. Vector stores write whole words
@@ -375,7 +388,11 @@ Flit format
        address
 
 Flits with port codes 9 to 15 are dropped and counted at the switch input.
-Flits of kind 3 are dropped and counted at the tile's input queue. The credit
+Flits of kind 3 are dropped and counted at the tile's input queue; sent to the
+mesh port they leave the cluster like any other flit. A flit that arrives on
+the mesh input with port field 8 leaves again on the mesh output. The tag
+selects a write pointer only for flits from the mesh port; for flits from
+tiles it is ignored. The credit
 of every dropped flit is returned.
 
 Send
@@ -395,8 +412,9 @@ Receive
 Flits from the switch enter an in-order input queue of six entries. A channel
 flit moves from the head of the queue into a two-entry receive FIFO, or goes
 straight into the receive FIFO on arrival when the queue is empty and the FIFO
-has room. Store-write flits at the head of the queue go to the store-write
-port. A channel flit reaches the receive FIFO only after every flit that
+has room. The room includes an entry that a pop removes in the same cycle,
+so the receive FIFO passes one flit a cycle. Store-write flits at the head of
+the queue go to the store-write port. A channel flit reaches the receive FIFO only after every flit that
 arrived before it has left the queue, so a flag sent after a block of
 store-write data is never seen before that data is written. Store-write flits
 behind a channel flit are not blocked once the channel flit is in the receive
@@ -506,6 +524,13 @@ Before the loop, a prologue loads buffer B.
        instruction of cycle 15
      - as 0 to 7
 
+The A and B blocks are interleaved in memory at a 128-byte stride, so each
+pointer advances by 128 bytes per iteration. Because each forward sends on the
+flit that the previous tile forwarded at the same point of its loop, the ring
+needs one flit in flight for each cycle of tile-to-tile latency. The prologue
+therefore pushes six flits before the loop starts (five cycles of latency and
+one for a link register), and the epilogue pops them again.
+
 The loop is 29 instructions in 16 cycles and fits in the fetch buffer. In
 program order each row lists its slot 0 instruction first, except in cycle 15,
 where the branch is the younger of the pair. The rows with one instruction
@@ -552,129 +577,30 @@ way. One credit is returned in each cycle in which a credit signal is high.
 Register block
 --------------
 
-The AXI4-Lite slave has 32-bit data and a 20-bit address and runs on
-``cfg_clk``. It accepts one write and one read at a time. Registers whose value
-the tiles or the switch use, and every counter, are in the ``clk`` domain and
-are reset by ``rst_n``. Only the AXI state is in the ``cfg_clk`` domain. The two
-clocks are synchronous, so crossings between them are timed paths without
-synchronizers. A write strobe from the ``cfg_clk`` domain acts once in the
-``clk`` domain.
+The AXI4-Lite slave runs on ``cfg_clk`` and gives access to the reset and run
+control of each tile, the mesh credit setup, status, counters and BIST control.
+Registers whose value the tiles or the switch use, and the counters, are in the
+``clk`` domain and are reset by ``rst_n``. The exception is
+``DROP_MESH_RESET``, a ``clk`` register that counts through a core reset and is
+therefore reset by ``cfg_rst_n`` only. Only the AXI state is in the ``cfg_clk``
+domain. The two clocks are synchronous, so crossings between them are timed
+paths without synchronizers. A write strobe from the ``cfg_clk`` domain acts
+once in the ``clk`` domain.
 
-.. list-table::
-   :header-rows: 1
+The register map, the handshakes and the responses are given in *Tringa cluster
+interface*, sections "AXI4-Lite slave" and "Registers". The behaviour behind
+the registers is:
 
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x00010008
-     - [31:16] version 1, [7:0] number of tiles
-   * - 0x004
-     - ``TILE_RESET``
-     - RW
-     - 0x00
-     - [7:0] 1 holds a tile in reset; a bit stays set for at least 8 cycles
-       after it is written with 1
-   * - 0x008
-     - ``TILE_RUN``
-     - RW
-     - 0x00
-     - [7:0] run bit of each tile
-   * - 0x00C
-     - ``TILE_STATUS``
-     - RO
-     - 0
-     - [7:0] halted, [15:8] illegal, [23:16] in reset, [31:24] under test
-   * - 0x010
-     - ``MESH_CTRL``
-     - RW
-     - 0
-     - [0] ``HOLD``: the switch sends nothing on the mesh output
-   * - 0x014
-     - ``MESH_CREDIT``
-     - RW
-     - 8
-     - [3:0] the mesh output credit count; a read gives the live count; a
-       write is accepted only while ``HOLD`` is 1 and is clamped to 8,
-       otherwise it is answered with SLVERR and has no effect
-   * - 0x018
-     - ``DROP_PORT``
-     - RO
-     - 0
-     - flits dropped at switch inputs for port codes 9 to 15
-   * - 0x01C
-     - ``DROP_TILE``
-     - RO
-     - 0
-     - flits dropped because their tile was in reset or under test
-   * - 0x020
-     - ``BIST_CTRL``
-     - WO
-     - 0
-     - [0] write 1 to start the BIST sequencer
-   * - 0x024
-     - ``BIST_STATUS``
-     - RO
-     - 0
-     - [0] busy, [1] done, [15:8] number of banks that passed
-   * - 0x028
-     - ``BIST_FAIL_LO``
-     - RO
-     - 0
-     - bit 8t + b: bank b of tile t failed, tiles 0 to 3
-   * - 0x02C
-     - ``BIST_FAIL_HI``
-     - RO
-     - 0
-     - tiles 4 to 7
-   * - 0x030
-     - ``DROP_MESH_RESET``
-     - RO
-     - 0
-     - flits that arrived on the mesh input while ``rst_n`` was low; reset
-       by ``cfg_rst_n`` only
-   * - 0x100 + 0x20t
-     - ``CYCLES``
-     - RO
-     - 0
-     - cycles in which tile t ran (run set, not halted, not illegal)
-   * - 0x104 + 0x20t
-     - ``MACS``
-     - RO
-     - 0
-     - MACs completed by tile t, four for each ``vfwmaccbf16``
-   * - 0x108 + 0x20t
-     - ``FLITS_SENT``
-     - RO
-     - 0
-     - flits that tile t sent to the switch
-   * - 0x10C + 0x20t
-     - ``FLITS_RECEIVED``
-     - RO
-     - 0
-     - flits that the switch delivered to tile t
-   * - 0x110 + 0x20t
-     - ``MAILBOX``
-     - RO
-     - 0
-     - tile t's ``mailbox`` CSR
-   * - 0x114 + 0x20t
-     - ``SW_DROPS``
-     - RO
-     - 0
-     - store-write data flits without a pointer, and kind 3 flits, dropped
-       at tile t
-
-Every counter is 32 bits, wraps, and is cleared when its tile is reset.
-``wstrb`` selects the bytes written. A read of an unmapped address returns 0
-with SLVERR, and a write to an unmapped or read-only address is ignored with
-SLVERR. While ``rst_n`` is low the slave accepts no address or write data; a
-response that was already due is still given. While ``cfg_rst_n`` is low, every
-AXI output is low and the slave's state is cleared.
+* A ``TILE_RESET`` bit holds its tile in reset while it is set, and for at
+  least the minimum time of section "Clocks, modes and resets".
+* ``TILE_RUN`` drives the ``ctl_run`` input of each tile, except while the BIST
+  sequencer tests the tile.
+* The credit count toward the mesh can be loaded through ``MESH_CREDIT`` only
+  while ``MESH_CTRL.HOLD`` keeps the mesh output idle. A load is clamped to the
+  depth of the mesh input FIFO, and a write at any other time is refused with
+  an error and has no effect.
+* Every counter wraps, and the counters of a tile are cleared while the tile
+  is held in reset.
 
 
 BIST
@@ -925,67 +851,95 @@ in either slot writes its destination at the end of c1. Issue never lets two
 Tile ports
 ~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The tile's ports, with their timing and reset values, are listed in *Tringa
+cluster interface*, section "Tile ports".
 
-   * - Port
-     - Dir
-     - Width
-     - Meaning
-   * - ``clk``, ``rst_n``
-     - in
-     - 1
-     - clock and synchronous reset (the cluster reset combined with the
-       tile's ``TILE_RESET`` bit)
-   * - ``tx_flit``, ``tx_valid``
-     - out
-     - 72, 1
-     - flit to the switch
-   * - ``tx_credit``
-     - in
-     - 1
-     - one credit returned by the switch input FIFO
-   * - ``rx_flit``, ``rx_valid``
-     - in
-     - 72, 1
-     - flit from the switch
-   * - ``rx_credit``
-     - out
-     - 1
-     - one credit returned to the switch
-   * - ``ctl_run``
-     - in
-     - 1
-     - run the program from address 0
-   * - ``ctl_halted``, ``ctl_illegal``
-     - out
-     - 1 each
-     - stopped by ``ECALL`` or ``EBREAK``; stopped before an illegal
-       instruction
-   * - ``ctl_mac``
-     - out
-     - 1
-     - a ``vfwmaccbf16`` completed (four MACs)
-   * - ``ctl_mailbox``
-     - out
-     - 32
-     - the ``mailbox`` CSR
-   * - ``ctl_sw_drop``
-     - out
-     - 1
-     - a flit was dropped at the tile
-   * - ``bist_start``
-     - in
-     - 1
-     - start the march test
-   * - ``bist_busy``, ``bist_done``, ``bist_fail``
-     - out
-     - 1, 1, 8
-     - march-test status
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, out
-     - 1, 2, 2
-     - scan; ``scan_out`` is tied low in the RTL and the chains are stitched
-       after placement
 
-All tile outputs except ``ctl_mailbox`` come straight from registers.
+Floorplan
+---------
+
+Cluster
+~~~~~~~
+
+The cluster is a rectangle with two rows of four tiles. Tiles 0 to 3 form the
+south row and tiles 4 to 7 the north row, numbered west to east. The north
+row is placed mirrored about the x axis (MX), so every tile faces the spine
+with its south edge as drawn. The channels between neighbouring tiles are at
+most 12 um wide.
+
+The spine between the rows holds the register block and the BIST sequencer at
+its west end, next to the AXI pins, and the whole switch in its middle, so that
+allocation is a short path. Every link between a tile's spine edge and the
+switch is registered at both ends and has a full cycle for its wire. About 600
+link wires (eight tile links of 2 x 74 bits, plus the mesh link) cross the
+middle of the spine on M2, M4 and M6, which sets the spine's height of about
+30 um rather than its cell area.
+
+The mesh pins are on the north edge above the channel between tiles 5 and 6,
+and the mesh port registers sit at the north end of that channel. AXI,
+resets, clocks and test pins are on the west edge. The cluster's width and
+height are each a multiple of 50 um, the bump pitch, and the spine takes the
+slack.
+
+Tile
+~~~~
+
+Each tile has its eight banks in two columns of four, flush with its east and
+west core edges. A bank is 16.72 x 42.0 um with all its pins on one edge on
+M4, and the pins face a central logic column: the east column is placed R0 and
+the west column MY. A band across the tile's south end is free of macros and
+holds the channel unit and the tile's pins. The read-mux halves sit at
+mid-height of each column. The vector register file and lanes take the north
+part of the logic column, and fetch, issue and the integer pipeline sit
+between them and the channel unit.
+
+The banks take 8 x 702 um2 = 5,618 um2. The tile outline is sized from the
+first synthesis after the scan swap so that the standard cells, with about
+20% growth for the clock tree, repair and about five hold buffers on each of
+the 592 SRAM inputs, fill 56% of the area that macros, halos and keep-outs
+leave free. The outline and its derivation are recorded in *Tringa physical
+flow*.
+
+Clock tree
+----------
+
+``clk`` is carried without taps from its west-edge pin to the middle of the
+spine. From there a balanced tree reaches the eight tile clock pins and the
+switch. Each tile has an insertion budget of about 200 ps at the slow corner,
+held within 20 ps across the tiles, and the spine registers on tile links and
+the mesh port registers are built to the same latency as the tiles' port
+registers, so the links are timed with little skew. The ``cfg_clk`` tree is
+built to the ``clk`` latency at the registers where the two domains meet. SRAM
+clock pins may be tapped earlier than the logic's registers, which eases hold
+at the SRAM inputs and lengthens the read cycle.
+
+Power grid
+----------
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
+The cluster's grid is M7, M8 and M9: M7 straps cross every tile and join its
+M6 pins, and M8 and M9 carry only power, as dense meshes of interleaved VDD and
+VSS straps on a pitch well under the bump pad, so each bump lands on several
+straps of its own net. A script writes the bump map, and the same map gives
+the feed points of the cluster's IR-drop analysis, with points across each pad.
+The points where M7 joins a tile's M6 pins feed the tile's own analysis, so a
+tile is analyzed in place under the top grid.
+
+The limit is 3% per rail at 1.25 times peak power. Static drop is linear in
+current, so that is 2.4% at the measured peak. It is shared as 0.6% inside the
+tile and 1.8% in the cluster grid, measured to the tile pins, because the
+cluster grid carries each bump's current the longest distance. Each SRAM is
+counted at 3.0 mW at full rate, and the peak workload is the sustained
+testbench run on all eight tiles at once, so figures that rest on it are
+estimates.
+
+Scan
+----
+
+Flops are swapped to ``SDFH`` cells after the floorplan and stitched by
+placement after global placement. Chains invert, because ``SDFH`` has only an
+inverted output. Every clock gate's test enable is ``scan_en``. There are
+eighteen chains: two in each tile, one through the cluster's own ``clk``
+registers and one through its ``cfg_clk`` registers. Scan ports stand in the
+RTL with outputs tied low. Mode ``shift`` holds ``scan_en`` at 1 by case
+analysis, and ``func`` holds it at 0.

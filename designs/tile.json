@@ -1,0 +1,102 @@
+{
+  "top": "tile",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/bank_read_mux.sv",
+    "rtl/march_bist.sv",
+    "rtl/local_store.sv",
+    "rtl/tile_input_queue.sv",
+    "rtl/receive_fifo.sv",
+    "rtl/store_write_port.sv",
+    "rtl/channel_unit.sv",
+    "rtl/onehot_mux.sv",
+    "rtl/vector_regfile.sv",
+    "rtl/vector_lane.sv",
+    "rtl/vector_unit.sv",
+    "rtl/decoder.sv",
+    "rtl/fetch_buffer.sv",
+    "rtl/fetch_issue.sv",
+    "rtl/int_regfile.sv",
+    "rtl/int_alu.sv",
+    "rtl/int_pipe.sv",
+    "rtl/tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cluster_tb",
+    "files": [
+      "rtl/event_counter.sv",
+      "rtl/tile_counters.sv",
+      "rtl/tile_reset.sv",
+      "rtl/control_regs.sv",
+      "rtl/axi_regs.sv",
+      "rtl/bist_sequencer.sv",
+      "rtl/switch_input_fifo.sv",
+      "rtl/switch_output.sv",
+      "rtl/switch.sv",
+      "rtl/mesh_port.sv",
+      "rtl/cluster.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/axi_master.sv",
+      "tb/mesh_neighbour.sv",
+      "tb/cluster_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=rst",
+      "+test=cfg_rst",
+      "+test=tile_reset",
+      "+test=channels",
+      "+test=stores",
+      "+test=mesh",
+      "+test=isa"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tringa_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "load_to_use_cycles",
+    "claimed": 4
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cell Broadband Engine Architecture and its first implementation"
+    ]
+  }
+}

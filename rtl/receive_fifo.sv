@@ -1,0 +1,48 @@
+// Channel receive FIFO
+
+module receive_fifo (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        write,
+    input  logic [63:0] write_data,
+    input  logic        read,
+    output logic [63:0] head_data,
+    output logic [1:0]  count
+);
+
+    logic [63:0] tail_data;
+
+    // Keep the head in the first entry
+    always_ff @(posedge clk) begin
+        if (read && (count == 2'd2)) begin
+            head_data <= tail_data;
+        end else if (write && ((count == 2'd0) || ((count == 2'd1) && read))) begin
+            head_data <= write_data;
+        end
+    end
+
+    // Fill the second entry behind a head that stays
+    always_ff @(posedge clk) begin
+        if (write && (((count == 2'd1) && !read) || ((count == 2'd2) && read))) begin
+            tail_data <= write_data;
+        end
+    end
+
+    // Count the entries
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count <= 2'd0;
+        end else begin
+            count <= count + 2'(write) - 2'(read);
+        end
+    end
+
+    // Check the occupancy
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(write && !read && (count == 2'd2))) else $error("receive_fifo: overflow");
+            assert (!(read && (count == 2'd0))) else $error("receive_fifo: underflow");
+        end
+    end
+
+endmodule
