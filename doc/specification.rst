@@ -269,8 +269,9 @@ issues no earlier than cP. With ``LANES`` = 2 a BF16 operation therefore takes
 two cycles of the lanes and gives 2 MACs a cycle; with ``LANES`` = 1 it takes
 four. A vector store reads word k in cycle c1 + k, and issues only when every
 register of its group is ready by the cycle that reads it. Write-after-write
-order is kept by the scoreboard, and write-after-read hazards cannot occur
-because every read stage precedes every write stage.
+order is kept by the scoreboard. Every source is read in c1, before any
+later instruction writes, except the words of a vector store, so issue holds
+a write to a register that a vector store has not read yet.
 
 Pairing
 ~~~~~~~
@@ -411,8 +412,10 @@ Receive
 
 Flits from the switch enter an in-order input queue of six entries. A channel
 flit moves from the head of the queue into a two-entry receive FIFO, or goes
-straight into the receive FIFO on arrival when the queue is empty and the FIFO
-has room. The room includes an entry that a pop removes in the same cycle,
+straight into the receive FIFO on arrival when the queue was empty at the
+start of the cycle and the FIFO has room. Because the queue returns at most one
+credit a cycle, an arrival never bypasses in the cycle in which a store-write
+flit leaves the head. The room includes an entry that a pop removes in the same cycle,
 so the receive FIFO passes one flit a cycle. Store-write flits at the head of
 the queue go to the store-write port. A channel flit reaches the receive FIFO only after every flit that
 arrived before it has left the queue, so a flag sent after a block of
@@ -608,9 +611,16 @@ BIST
 
 Writing 1 to ``BIST_CTRL`` starts the sequencer. It tests the tiles one after
 another. For each tile it forces the tile's run input low, marks the tile under
-test so the switch drops flits for it, waits until the switch's credit count
-toward the tile is full, starts the tile's march-test controller, waits for it
-to finish and records one pass or fail bit for each of the eight banks. The
+test so the switch drops flits for it, waits until no flit is in the switch's
+output register or on the link toward the tile and until the tile's issued
+memory operations have finished, starts the tile's march-test controller,
+waits for it to finish and records one pass or fail bit for each of the eight
+banks. The sequencer does not wait for the switch's credit count to be full,
+because channel flits that the tile never reads keep their queue entries, and
+the test would never start. Such flits stay in the tile through the test, and
+the credit counts stay consistent with them. Store-write flits that wait in
+the queue are written after the test. Reset the tile after its test to empty
+its queue. The
 march controller runs March C- on all eight banks of its tile in parallel with
 all-zero and all-one data: up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
 down(r1,w0); up(r0). It owns the banks while it runs, and leaves every word at
@@ -738,9 +748,11 @@ Tile units and their interfaces
      - 1
      - a ``vfwmaccbf16`` wrote its last result in this cycle
 
-A lane operation handles ``LANES`` elements a cycle. It reads element group j
-(its register operands and the accumulator) in cycle c1 + j and writes it at
-the end of cycle c6 + j, for j = 0 to P - 1. The whole destination is
+A lane operation handles ``LANES`` elements a cycle. It reads all its source
+registers in VR (c1) and holds them, because a younger ``vmv.v.v`` of the same
+pair may write one of them at the end of c1. It reads the accumulator of
+element group j in cycle c1 + j, and writes group j at the end of cycle
+c6 + j, for j = 0 to P - 1. The whole destination is
 therefore written by the end of c5 + P, and a consumer may issue in c5 + P as
 the result timing table states. A ``vmv.v.v``
 in either slot writes its destination at the end of c1. Issue never lets two

@@ -1,0 +1,437 @@
+Tringa verification plan
+========================
+
+The cluster is verified by one self-checking testbench, ``cluster_tb``, that
+drives only the cluster's ports. It loads tile programs through the mesh port,
+starts them through the register block, and compares what it reads back with
+the reference model. Eleven runs, selected with ``+test=NAME``, cover the
+sustained workload, the latency limits, BIST, the three kinds of reset and the
+cases of *Tringa design review*. Every check follows *Tringa compute cluster
+specification* and *Tringa cluster interface*, and never the RTL.
+
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/cluster_tb.sv``
+     - the cluster as ``dut``, clocks and resets, register access, case
+       loading and checking, run selection and watchdog
+   * - ``tb/cluster_tests.svh``
+     - the eleven runs
+   * - ``tb/axi_master.sv``
+     - AXI4-Lite master with checks of the reset rules of the slave
+   * - ``tb/mesh_neighbour.sv``
+     - model of the neighbouring cluster on the mesh link
+   * - ``tb/fakeram_256x64.sv``
+     - bank model, with the planted fault of the ``bist_fault`` run
+
+``clk`` has the period given by ``+period_ns``, and ``cfg_clk`` has twice that
+period with its rising edges on rising edges of ``clk``. ``scan_en`` and
+``scan_in`` are held at 0. Each run starts with both resets low for eight
+cycles.
+
+The AXI master carries out one transaction at a time, from a clocked process,
+so its timing does not depend on the order in which the simulator runs
+processes at an edge. It checks that every AXI output is low from the first
+``cfg_clk`` edge at which ``cfg_rst_n`` is low, that no address or write data
+is accepted while ``rst_n`` is low, and that no response arrives without a
+request.
+
+The mesh neighbour behaves as the mesh port of a second cluster. It sends from
+a queue with eight credits, through its switch output register and its port
+register, and takes ``mesh_in_credit`` through a register. It receives into a
+port register and an eight-entry FIFO and returns each credit through two
+registers. Its consumer takes one flit a cycle, can be stopped to fill the
+FIFO, or can loop every flit back to the cluster, so that tile k reaches tile
+k. It shares ``rst_n`` with the cluster, and it flags a flit that arrives with
+its FIFO full, a credit returned that was never spent, and ``mesh_out_valid``
+or ``mesh_in_credit`` high in reset.
+
+The bench has a watchdog on the cycle count of each run, and every wait on the
+cluster has a time-out that fails the run.
+
+Test cases
+~~~~~~~~~~
+
+Tile programs are assembly files in ``tests/cases``. A case description
+(``.case``) names the program of each tile, with its symbols, and the extra
+flits that the mesh neighbour sends, as *Tringa reference model* describes.
+``tests/make_cases.sh`` writes the long flit streams (``.flits``) and runs
+``tools/make_case.py`` on every case, which writes three files beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.load.hex``
+     - store-write flits that load the programs through the mesh input
+   * - ``NAME.mesh.hex``
+     - the case's extra mesh input flits
+   * - ``NAME.expect.hex``
+     - the model's final state, mailbox and counters of each tile, the
+       ``DROP_PORT`` count and the mesh output flits of each source
+
+Run ``bash tests/make_cases.sh`` after you change a program, and
+``bash tests/make_cases.sh --check`` to confirm that the committed files are
+current.
+
+A case runs in four steps. The bench reads the counters of the case's tiles,
+sends the load flits while those tiles are stopped and waits for every mesh
+credit to come back. It then sets their ``TILE_RUN`` bits and sends the extra
+mesh flits. It waits until ``TILE_STATUS`` shows each tile halted or stopped
+on an illegal instruction, and until the expected mesh output has arrived.
+Last, it compares:
+
+* each tile's halted or illegal state with the model's,
+* each ``MAILBOX``, unless the tile reads the ``cycle`` CSR,
+* the rise of ``MACS``, ``FLITS_SENT``, ``FLITS_RECEIVED`` and ``SW_DROPS`` of
+  each tile and of ``DROP_PORT`` over the case,
+* the mesh output flits of each source, in order and in number, since flits
+  from different sources may interleave.
+
+Some runs send flits at chosen cycles, or cut a stream with a reset. There the
+bench computes the expected values itself, as described with each run.
+
+Running the testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-cluster`` runs every run through the sign-off command. To run one
+by hand, build with Verilator from the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Itb --top-module cluster_tb \
+       -j 4 --build-jobs 4 --Mdir build/tb/obj -o bench \
+       ICG_MODEL rtl/*.sv tb/fakeram_256x64.sv tb/axi_master.sv tb/mesh_neighbour.sv tb/cluster_tb.sv
+   build/tb/obj/bench +test=workload +period_ns=1.06667
+
+Here ``ICG_MODEL`` stands for a Verilog model of the kit's clock gate cell
+``ICGx1_ASAP7_75t_R``, which the sign-off command adds by itself. A run prints ``FIGURE`` lines and ends with ``BENCH PASS``, or with
+``BENCH FAIL`` after the errors.
+
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 16 20
+
+   * - Run
+     - What it checks
+     - Review cases
+     - Figures
+   * - ``workload``
+     - The sustained kernel on all eight tiles, each sending to the next. The
+       throughput over a window in the loop, then the final mailboxes,
+       counters and states against the model.
+     - 2, 13, 19, 20
+     - ``macs_per_cycle``, ``flits_per_cycle``, ``window_start_ns``,
+       ``window_end_ns``
+   * - ``latency``
+     - Load-to-use and tile-to-tile latency, measured by programs with the
+       ``cycle`` CSR.
+     -
+     - ``load_to_use_cycles``, ``switch_latency_cycles``
+   * - ``bist``
+     - BIST of all 64 banks after every bank was filled with nonzero words;
+       channel and store-write flits sent to each tile while it is under
+       test; then code loaded into every tile, which finds its banks zeroed
+       and echoes a channel flit to the mesh port.
+     - 17
+     - ``bist_macros_passed``
+   * - ``bist_fault``
+     - BIST with ``+bist_fault=u_tile5.u_local_store.bank[2]``: exactly that
+       bank fails and the other 63 pass.
+     -
+     -
+   * - ``rst``
+     - ``rst_n`` alone while the mesh port streams both ways and tile 4
+       streams to tile 5.
+     - 6
+     -
+   * - ``cfg_rst``
+     - ``cfg_rst_n`` alone while the same traffic runs, in the middle of an
+       AXI write.
+     - 6
+     -
+   * - ``tile_reset``
+     - A tile's ``TILE_RESET`` bit with unread flits at the tile, and in the
+       middle of a store-write stream, while two other tiles stream.
+     - 6, 9
+     -
+   * - ``channels``
+     - Credit loops at one flit a cycle on a tile link and on the mesh link,
+       channel flits behind store-write data, channel instructions on wrong
+       paths, and alternating channel and store-write flits at full rate.
+     - 1, 3, 5, 15
+     - ``tile_stream_flits_per_cycle``, ``mesh_in_flits_per_cycle``,
+       ``mesh_out_flits_per_cycle``, ``mixed_flits_per_cycle``
+   * - ``stores``
+     - Stores to one word at one, two and three cycles apart, against the
+       model.
+     - 4
+     -
+   * - ``mesh``
+     - Reset values and responses of the register block, interleaved tagged
+       store-write streams through the mesh loopback, dropped port codes and
+       kind 3 flits, and the credit setup.
+     - 7, 8, 18
+     -
+   * - ``isa``
+     - RV32I and the vector subset against the model, push order from both
+       slots, ``chdest`` writes, ``FENCE.I`` after new code, illegal
+       instructions, and new code run by setting the run bit again.
+     - 14, 16, 21
+     -
+
+Review cases 10, 11 and 12 are covered by timing, floorplan and IR-drop runs,
+not by this testbench.
+
+``workload``
+~~~~~~~~~~~~
+
+Every tile runs ``kernel.s`` with 64 loop iterations. Once tile 7 has
+completed its first MAC, the bench waits 64 cycles and reads ``CYCLES``,
+``MACS``, ``FLITS_SENT`` and ``FLITS_RECEIVED`` of every tile, 32 reads in a
+fixed order. It starts the same 32 reads again exactly 512 cycles later, on the
+same ``cfg_clk`` phase, so each register is sampled twice, 512 cycles apart.
+Because the kernel repeats every 16 cycles and 512 is a multiple of 16, a
+schedule that meets the specification gives exact counts.
+
+Each tile's ``CYCLES`` must rise by exactly 512, which shows that the tile ran
+for the whole window. Then:
+
+* ``macs_per_cycle`` is the sum over the tiles of the rise of ``MACS``
+  divided by the rise of ``CYCLES``, and must be at least 16;
+* ``flits_per_cycle`` is the lowest of the sixteen rates of ``FLITS_SENT``
+  and ``FLITS_RECEIVED`` over ``CYCLES``, and must be at least 1;
+* ``window_start_ns`` and ``window_end_ns`` are the times of the first read
+  and of the end of the last read, and bound the activity used for power.
+
+``latency``
+~~~~~~~~~~~
+
+The ``cycle`` CSR is read in the instruction's EX cycle, which is its issue
+cycle plus one, so the difference of two readings is the difference of the
+issue cycles. A CSR instruction never pairs, and the instruction after it
+issues no earlier than the next cycle.
+
+Tile 0 reads ``cycle``, issues ``lw``, then an ``addi`` that uses the load
+result, then reads ``cycle`` again. The difference D is one cycle from the
+first read to the load, the load-to-use time L, and one cycle from the
+``addi`` to the second read. The same sequence with an ``addi`` independent of
+the load gives I, which is 3 because the load and the ``addi`` both need slot 0
+and issue one cycle apart. The bench checks that I is 3 and reports
+
+    ``load_to_use_cycles`` = L = D - I + 1
+
+which must be at most 4. With the specification's timing, D = 6 and L = 4.
+
+Tiles 1 and 4 wait until tiles 6 and 3 are stalled on a pop, then read
+``cycle`` and push one flit to them in the next cycle. The sender's reading S
+is therefore the push's issue cycle. The receiver reads ``cycle`` right after
+its pop, and its reading R is the pop's issue cycle plus two. One write to
+``TILE_RUN`` starts all five tiles, so their ``cycle`` CSRs count from the same
+cycle. The bench reports the larger of the two pairs' values of
+
+    ``switch_latency_cycles`` = R - 2 - S
+
+which must be at most 6. The specification's timing gives 5.
+
+``bist``
+~~~~~~~~
+
+All eight tiles are loaded with nonzero words in rows 0x10 to 0x13 of every
+bank. The bench writes ``BIST_CTRL`` and polls ``TILE_STATUS`` and
+``BIST_STATUS``. It checks that the sequencer is busy until done, that at most
+one tile is under test at a time and that every tile is tested. The first time
+it sees a tile under test it sends that tile twelve channel flits, an address
+flit and a data flit, and then requires that every mesh credit comes back and
+that ``DROP_TILE`` counts all of them. At the end, ``BIST_STATUS`` must report
+64 banks passed, done and not busy, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``
+must be 0. ``bist_macros_passed`` is the count from ``BIST_STATUS``.
+
+Then case ``bist_check`` loads code into every tile. Each tile counts the
+nonzero words in 0x400 to 0x4FF, which must be none, and returns one channel
+flit from the mesh neighbour to the mesh port.
+
+``bist_fault`` reads the tile and bank from its plusarg, whose value must
+contain ``u_tileT`` and ``bank[B]``, and requires exactly bit 8T + B of
+``BIST_FAIL_HI`` and ``BIST_FAIL_LO`` and 63 banks passed.
+
+``rst``
+~~~~~~~
+
+Case ``traffic`` runs tile 2 forwarding 256 flits from the mesh input to the
+mesh output, and tile 4 sending 256 flits to tile 5, which forwards them to
+the mesh output. After 150 cycles the bench pulls ``rst_n`` low for 16 cycles.
+During the reset:
+
+* an AXI write to ``MESH_CTRL`` is presented and must not be accepted;
+* three flits are driven on the mesh input without credits, as from a
+  neighbour whose reset came late;
+* ``mesh_out_valid`` and ``mesh_in_credit`` must stay low.
+
+An address flit for tile 2's count word is on the mesh input in the first
+cycle after the reset, and its data flit follows. The bench then checks that
+the AXI write completed with OKAY and took effect, that ``TILE_RUN``,
+``TILE_STATUS``, ``DROP_PORT``, ``DROP_TILE`` and every tile register are back
+at their reset values, that ``MESH_CREDIT`` is 8, that ``DROP_MESH_RESET``
+counts every flit that arrived while ``rst_n`` was low, and that tile 2
+received both store-write flits and dropped none. Finally the same traffic
+runs again from the programs left in the banks and must match the model,
+which also shows that every credit of the mesh link was full.
+
+``cfg_rst``
+~~~~~~~~~~~
+
+A short ``rst_n`` pulse with two flits on the mesh input leaves
+``DROP_MESH_RESET`` at 2. While case ``traffic`` runs, the bench sends a write
+address without data, then pulls ``cfg_rst_n`` low for six ``cfg_clk``
+cycles, during which every AXI output must be low. A read of ``ID`` is
+presented in the first ``cfg_clk`` cycle after the reset and must return
+0x00010008 with OKAY. ``DROP_MESH_RESET`` must be 0, ``TILE_RUN`` and
+``MESH_CTRL`` unchanged, tile 2's ``CYCLES`` still counting, and the traffic
+must finish with every result, counter and mesh flit of the model.
+
+``tile_reset``
+~~~~~~~~~~~~~~
+
+Tiles 4 and 5 stream 512 flits to the mesh port throughout. Tile 0 sends
+twelve flits to tile 3, which is stopped: tile 3 takes eight, six in its input
+queue and two in its receive FIFO, and four wait in the switch. The bench
+holds tile 3 in reset, checks its in-reset bit in ``TILE_STATUS``, and
+releases it. ``DROP_TILE`` must rise by the four waiting flits, and every
+register of tile 3 must read 0.
+
+Both credit counters of the link must then be full. Tile 0 is started again
+with 24 flits to send while tile 3 stays stopped: it must send exactly 14, six
+into the switch input FIFO and eight to tile 3. Tile 3 is then started and
+must forward exactly the 24 new flits, in order, and none from before its
+reset.
+
+Tile 6 writes an address pattern into 0x008 to 0x3FF (``pat_init.s``). The
+mesh neighbour sends it an address flit and 64 data flits for 0x200 to 0x3FF
+at full rate, and after 16 of them the bench sets and clears tile 6's reset
+bit. Then ``sw_check.s`` is loaded into tile 6 and reports the number of
+stream words it finds, which must form an unbroken run from the first slot,
+and the number of words anywhere in 0x008 to 0x3FF that differ from both the
+pattern and the stream, which must be 0. The bench requires:
+
+* some stream words written, and some not;
+* at least 8 flits dropped in ``DROP_TILE`` during the reset, which lasts at
+  least eight cycles while flits arrive every cycle;
+* ``SW_DROPS`` of tile 6 equal to its ``FLITS_RECEIVED`` after the reset, so
+  every data flit that arrived without a pointer was dropped and counted;
+* at most 7 flits unaccounted for, the six of the input queue and the flit on
+  ``rx_valid`` in the first cycle of the reset, which the reset discards.
+
+Last, the streams of tiles 4 and 5 must match the model.
+
+``channels``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Check
+   * - ``ch_stream``
+     - Tile 0 sends 1,000 flits to tile 3, which pops one a cycle.
+       ``tile_stream_flits_per_cycle`` is the rise of tile 3's
+       ``FLITS_RECEIVED`` over a window of 512 cycles in the middle of the
+       stream, and must be 1.
+   * - ``ch_mesh``
+     - The neighbour sends 1,000 flits to tile 3, which forwards each to the
+       mesh port. ``mesh_in_flits_per_cycle`` and
+       ``mesh_out_flits_per_cycle`` are the rates of tile 3's
+       ``FLITS_RECEIVED`` and ``FLITS_SENT`` over the same kind of window, and
+       must be 1.
+   * - ``ch_swahead``
+     - The neighbour sends tile 5 eight groups of an address flit, a
+       store-write data flit and a channel flit, while tile 5 keeps bank 2,
+       the bank of every store-write word, busy with loads between pops.
+       Every pop must return the channel flit, and the store-write data must
+       be in place.
+   * - ``ch_wrongpath``
+     - Eight forward branches, taken though predicted not taken, jump over a
+       push pair and a pop pair, and a loop exits through a mispredicted
+       backward branch over a forward. Lost credits or flits would deadlock
+       the later pushes or change the flits at the mesh port.
+   * - ``ch_mixed``
+     - The neighbour sends tile 4 504 channel flits and 504 store-write data
+       flits, alternating, at full rate, while tile 4 forwards the channel
+       flits. ``mixed_flits_per_cycle``, the rate of tile 4's
+       ``FLITS_RECEIVED`` over a window of 512 cycles, must be 1.
+       ``ch_dump`` then reads the 504 store-written words back.
+
+``mesh``
+~~~~~~~~
+
+The run first checks the reset value of every register. Reads of unmapped
+offsets return 0 with SLVERR, and writes to ``ID``, to ``MAILBOX`` and to an
+unmapped offset are refused with SLVERR and change nothing. A write with
+``wstrb`` bit 0 clear changes nothing.
+
+``mesh_tags`` runs with the neighbour looping the mesh output back. Tile 2
+sends two store-write streams, tags 0 and 1, interleaved flit by flit, to the
+mesh port, and they return to tile 2. The neighbour sends two more, tags 2
+and 3, interleaved the same way. Tile 2 waits for both flags and checks all
+four areas.
+
+``mesh_drops`` sends flits with port codes 9 to 15 and kind 3 flits between
+eight channel flits for tile 1, which forwards them. Tile 0 pushes ten flits
+to port 12, three kind 3 flits to tile 1 and one flit to the mesh port. The
+model's ``DROP_PORT`` of 17 and tile 1's ``SW_DROPS`` of 6 must match, and
+nothing may block.
+
+``mesh_credit`` has tile 3 send 40 flits to the mesh port while the neighbour
+takes none. Exactly eight must arrive and ``MESH_CREDIT`` read 0. A write of
+``MESH_CREDIT`` without ``HOLD`` gets SLVERR and changes nothing. With
+``HOLD`` set no flit leaves; the neighbour drains, ``MESH_CREDIT`` reads 8, a
+write of 15 reads back as 8 and a write of 3 as 3. With ``HOLD`` clear and the
+neighbour stopped again, exactly three flits arrive. The count is restored to 8
+while held and idle, and all 40 flits must match the model.
+
+``isa``
+~~~~~~~
+
+Case ``isa`` runs seven programs at once: ``isa_int.s`` (every RV32I
+instruction, loads of every width and offset, ignored address bits, every
+branch both ways, jumps, and every CSR form), ``isa_vec.s`` (the
+multiply-accumulate, add and compare cases of the reference model, a chain of
+dependent lane operations, and every group size of vector load and store),
+``fencei_recv.s`` and ``fencei_send.s`` (new code written by another tile
+behind a channel flag, then ``FENCE.I``), ``order.s`` (pushes from both slots
+and ``chdest`` writes between pushes), and ``illegal.s`` twice (a zero word,
+and ``vmv.v.v v30, v31``). Halted and illegal bits must clear when the run
+bits are cleared. Then ``run_a.s`` runs on tile 6, ``run_b.s`` is loaded at the
+same addresses, and setting the run bit again must run the new code.
+
+
+What is not covered
+-------------------
+
+* Only ``LANES`` = 2 is simulated, because the cluster sets it by default.
+* The link-register variant of the tile links of review case 1 does not exist
+  in the RTL.
+* Overflow of FIFOs inside the cluster, and the idle credit counts, are seen
+  only through their effects at the ports: the fill counts of the
+  ``tile_reset`` and ``mesh`` runs, ``MESH_CREDIT`` and the flit checks.
+* The round-robin order between switch inputs is not checked, only that flits
+  from each source keep their order.
+* BIST started while tiles run, ``TILE_RESET`` during BIST and a second write
+  of ``BIST_CTRL`` during BIST are not exercised.
+* The exact cycles of *Tringa cluster interface* (register write effects,
+  sampling delays, the cycles in which a tile reset starts and ends) are
+  checked only through their outcomes.
+* Scan shift is not simulated here. ``scan_en`` and ``scan_in`` stay at 0.
+* There is no random program generation. The programs are directed.

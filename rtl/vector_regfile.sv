@@ -1,0 +1,107 @@
+// Vector register file
+
+module vector_regfile (
+    input  logic        clk,
+    input  logic        scan_en,
+
+    input  logic [4:0]  read0_address,
+    output logic [63:0] read0_data,
+    input  logic [4:0]  read1_address,
+    output logic [63:0] read1_data,
+    input  logic [4:0]  read2_address,
+    output logic [63:0] read2_data,
+    input  logic [4:0]  read3_address,
+    output logic [63:0] read3_data,
+    input  logic [4:0]  read4_address,
+    output logic [63:0] read4_data,
+
+    input  logic [1:0]  lane_write_enable,
+    input  logic [4:0]  lane_write_address,
+    input  logic [63:0] lane_write_data,
+    input  logic        move_write_enable,
+    input  logic [4:0]  move_write_address,
+    input  logic [63:0] move_write_data,
+    input  logic        load_write_enable,
+    input  logic [4:0]  load_write_address,
+    input  logic [63:0] load_write_data
+);
+
+    localparam int ROWS = 30;
+
+    logic [ROWS-1:0][63:0] storage;
+
+    logic [ROWS-1:0] read0_select;
+    logic [ROWS-1:0] read1_select;
+    logic [ROWS-1:0] read2_select;
+    logic [ROWS-1:0] read3_select;
+    logic [ROWS-1:0] read4_select;
+
+    logic [ROWS-1:0] lane_hit;
+    logic [ROWS-1:0] move_hit;
+    logic [ROWS-1:0] load_hit;
+
+    // Decode read and write addresses
+    // v30 and v31 have no row, so their selects are all zero and a read of them gives 0.
+    always_comb begin
+        for (int row = 0; row < ROWS; row++) begin
+            read0_select[row] = read0_address == 5'(row);
+            read1_select[row] = read1_address == 5'(row);
+            read2_select[row] = read2_address == 5'(row);
+            read3_select[row] = read3_address == 5'(row);
+            read4_select[row] = read4_address == 5'(row);
+            lane_hit[row] = lane_write_address == 5'(row);
+            move_hit[row] = move_write_enable && move_write_address == 5'(row);
+            load_hit[row] = load_write_enable && load_write_address == 5'(row);
+        end
+    end
+
+    // Select read data with one-hot AND-OR muxes
+    always_comb begin
+        read0_data = '0;
+        read1_data = '0;
+        read2_data = '0;
+        read3_data = '0;
+        read4_data = '0;
+        for (int row = 0; row < ROWS; row++) begin
+            read0_data = read0_data | ({64{read0_select[row]}} & storage[row]);
+            read1_data = read1_data | ({64{read1_select[row]}} & storage[row]);
+            read2_data = read2_data | ({64{read2_select[row]}} & storage[row]);
+            read3_data = read3_data | ({64{read3_select[row]}} & storage[row]);
+            read4_data = read4_data | ({64{read4_select[row]}} & storage[row]);
+        end
+    end
+
+    // Store rows as gated 32-bit halves
+    // The three write ports never hit one half in the same cycle, so the write data is an
+    // AND-OR of the ports and the half's clock is gated off when no port writes it.
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            logic        lane_select;
+            logic        write_enable;
+            logic        row_clk;
+            logic [31:0] write_data;
+            logic [31:0] value;
+
+            assign lane_select = lane_hit[row] && lane_write_enable[half];
+            assign write_enable = lane_select || move_hit[row] || load_hit[row];
+
+            assign write_data = ({32{lane_select}} & lane_write_data[32*half +: 32])
+                              | ({32{move_hit[row]}} & move_write_data[32*half +: 32])
+                              | ({32{load_hit[row]}} & load_write_data[32*half +: 32]);
+
+            clock_gate u_gate (
+                .clk       (clk),
+                .enable    (write_enable),
+                .scan_en   (scan_en),
+                .gated_clk (row_clk)
+            );
+
+            always_ff @(posedge row_clk) begin
+                value <= write_data;
+            end
+
+            assign storage[row][32*half +: 32] = value;
+        end
+    end
+
+endmodule

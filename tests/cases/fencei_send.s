@@ -1,0 +1,26 @@
+# Code for another tile
+# Waits, then sends tile 2 an address flit for 0x40, one word of new code
+# (li a0, 2 and ret) and a channel flag.
+
+        li   a0, flits
+        vl4re64.v v4, (a0)
+        li   t4, 200
+wait:   addi t4, t4, -1
+        bnez t4, wait
+
+        li   t0, (2 << 4) | (1 << 2)
+        csrw chdest, t0
+        vmv.v.v v31, v4
+        li   t0, (2 << 4) | (2 << 2)
+        csrw chdest, t0
+        vmv.v.v v31, v5
+        li   t0, 2 << 4
+        csrw chdest, t0
+        vmv.v.v v31, v6
+
+        li   t0, 0xFE000000 + TILE
+        csrw mailbox, t0
+        ecall
+
+        .balign 32
+flits:  .dword 0x40, 0x0000806700200513, 0xF1A6, 0
