@@ -4,7 +4,8 @@ SHELL := /bin/bash
 CORES ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster clean
+# Targets
+.PHONY: floorplan-check all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster clean
 
 all: tile-place cluster-place
 
@@ -45,6 +46,11 @@ signoff-tile: build/tile/6_final.gds
 
 signoff-cluster: build/cluster/6_final.gds
 	$(SIGNOFF) run signoff/cluster.toml -j $(CORES)
+
+# Floorplan and scan targets on the placed tile
+floorplan-check: build/tile/3_place.odb
+	CHECK_LEVEL=tile FLOW_VARS=build/tile/vars.tcl CHECK_DB=build/tile/3_place.odb \
+	  openroad -exit -no_init tools/check_floorplan.tcl
 
 clean:
 	rm -rf build/*

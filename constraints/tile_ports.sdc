@@ -1,8 +1,9 @@
 # Tile ports and derates
 
 # Drivers and loads
-# The clock port gets no driving cell, because an abstract's timing model would count it into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n tx_credit rx_flit* rx_valid ctl_run bist_start scan_en scan_in*}]
+# The abstract's timing views are written from a copy of this file without driving cells, because
+# write_timing_model would count the clock port's driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n tx_credit rx_flit* rx_valid ctl_run bist_start scan_en scan_in*}]
 set_load 2.0 [all_outputs]
 
 # On-chip variation

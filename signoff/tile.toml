@@ -30,3 +30,32 @@ reason = "scan flops are swapped in and chains stitched after placement"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Port budgets derived from the cluster's paths (see the physical flow guide)
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tx_*", "rx_*", "ctl_*", "bist_*"]
+modes = ["func"]
+input_ns = [0.0, 0.747]
+output_ns = [0.0, 0.747]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0

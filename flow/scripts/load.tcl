@@ -28,10 +28,21 @@ if {[file extension $::env(STAGE_INPUT)] ne ".odb"} {
 }
 
 # Read constraints
+# A constraint that matches nothing is only a warning to the timer, so the flow stops on it.
+sta::redirect_string_begin
 read_sdc $::env(FLOW_SDC_FILE)
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {[regexp {not found} $sdc_messages]} {
+  error "a constraint in $::env(FLOW_SDC_FILE) matches nothing"
+}
 
 # Leave scan_en free in the flow, so that shift paths are timed and get hold repair with the functional ones.
 unset_case_analysis [get_ports scan_en]
+
+# Flow only: scan_en is constant in func and settles within a 10 ns shift cycle, so its fanout to every
+# SE pin is not timed at the core clock. Sign-off holds it by case analysis in both modes instead.
+set_false_path -from [get_ports scan_en]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
