@@ -56,3 +56,4 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include tools/checks.mk

@@ -27,8 +27,17 @@ repository root.
      - ``build/tile/3_place.odb``: repaired and legalized placement
    * - ``make cluster-synth``
      - ``build/cluster/1_synth.v``, with ``tile`` as a black box
+   * - ``make tile-abstract``
+     - ``build/tile/tile.lef`` and a Liberty view for each corner (``tile_slow.lib``,
+       ``tile_fast.lib``, ``tile_typical.lib``), from the newer of ``build/tile/3_place.odb`` and
+       ``build/tile/2_floorplan.odb``
+   * - ``make cluster-floorplan``
+     - ``build/cluster/2_floorplan.odb``: tiles, rows, regions, taps, scan flops, pins and power
+       grid, with the bump map and feed points
+   * - ``make cluster-gpl``
+     - ``build/cluster/3_2_scan_stitch.odb``: global placement with chains 16 and 17 stitched
    * - ``make cluster-place``
-     - the cluster through detailed placement, on the tile's abstract
+     - ``build/cluster/3_place.odb`` and the picture ``build/cluster/cluster_placed.png``
 
 Each stage runs with four threads (``NUM_CORES=4``). A stage reruns only when the content of one of
 its inputs changes: the previous database, its script, ``flow/scripts/load.tcl``, the SDC files or
@@ -240,18 +249,229 @@ through the east half, in 10 um bands of alternating direction, so both ends are
 Each ``SI`` is connected to the previous flop's ``QN`` net, and the last ``QN`` drives ``scan_out``
 through a ``BUFx4``. The RTL's tie cell on ``scan_out`` is removed.
 
+Tile abstract
+-------------
+
+The cluster places the tile as a block, from a LEF abstract and one Liberty timing model for each
+corner: slow, fast and typical, which sign-off also times. ``make tile-abstract`` writes them from the newer of ``build/tile/3_place.odb`` and
+``build/tile/2_floorplan.odb``, and records the database it used in
+``build/tile_abstract/source``. Each corner is written in an OpenROAD session of its own, because
+with both corners loaded the fast view takes the slow corner's clock-to-output and hides hold
+misses at the cluster. The LEF is written with the slow session.
+
+The views are written from a copy of the tile's functional SDC without ``set_driving_cell``
+(``build/tile_abstract/tile_<corner>.sdc``), because ``write_timing_model`` counts a driving cell
+into every arc. ``scan_en`` is released as in the flow's stages. The LEF covers M1 to M6 over the
+whole tile, because the database it is written from may not be routed yet.
+
+A view written from the floorplan has ideal wires and no buffering, so its input capacitances are
+those of every sink (about 7 pF on ``scan_en``), and its ``scan_out`` ports have no arcs until the
+tile's chains are stitched. Cluster timing on such a view is an estimate.
+
 Cluster floorplan
 -----------------
 
 The cluster is 500 x 400 um, both multiples of the 50 um bump pitch. Tiles 0 to 3 form the south
-row and tiles 4 to 7 the north row, west to east, with the north row placed MX so that every tile's
-south edge faces the spine. Two rows of 185.22 um leave a spine of 29.56 um. The tiles take 453.6 um
-of the width with three 12 um channels (489.6 um), and the rest is split between the east and west
-edges. The cluster routes signals up to M7, and M8 and M9 carry only power.
+row and tiles 4 to 7 the north row, west to east, each row flush with its die edge. Every tile's
+signal pins face the spine. The tile has its pins on its south edge, so the floorplan places the
+south row MX and the north row R0. It reads the pin edge from the tile's LEF and would swap the two
+orientations if the pins moved to the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - tile
+     - 113.400 x 185.220 um
+   * - channel between tiles, rounded down to the 0.048 um pitch of the tile's M5 pins
+     - 11.976 um
+   * - four tiles and three channels
+     - 489.528 um of 500 um (west margin 5.232 um)
+   * - two tile rows
+     - 370.44 um of 400 um
+   * - spine
+     - 29.56 um, of which 28.48 um of rows between the 0.54 um halos
+
+The spine's height is set by the wires that cross it rather than by its cells, and it must be at
+least 28 um (``SPINE_MIN_HEIGHT``). The floorplan stops with an error if the tile grows past that,
+or past the width.
+
+Rows remain in the spine and in the channel between tiles 5 and 6. The other channels and the east
+margin carry no logic and get no rows. The west margin keeps its rows, because the detailed placer
+counts rows from the core's south edge and stops on a core whose lowest rows are missing. A
+placement blockage over them leaves global placement short of room in the register block's region,
+so the floorplan check reports any cell that lands there instead. The core starts one row above the
+die's south edge, so that the lowest rail is whole and gets its vias. Taps follow the tile's rule
+(25 um).
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The top-level instances are found by name and confined to inclusive regions, which global placement
+honours. Each region is sized so that its synthesized cells fill 45% of it, which leaves room for
+the scan flops, repair and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Instances
+     - Box (um)
+   * - ``registers``
+     - ``u_axi_regs``, ``u_control_regs``, ``u_bist_sequencer``
+     - x 0 to 123.5, the spine's rows, at the AXI pins
+   * - ``switch``
+     - ``u_switch``
+     - x 141.6 to 358.4, the spine's rows, centred on the cluster
+   * - ``mesh_port``
+     - ``u_mesh_port``
+     - x 244.5 to 255.4, y 389.6 to 400, the north end of the mesh channel
+
+``u_tile_reset`` and the top-level cells are placed freely. The scan swap rebuilds every flop, so
+global placement fills the regions' groups again before it places.
+
+Pins
+~~~~
+
+The tiles block M1 to M6 and M7 runs north and south, so the cluster can reach the west edge only
+beside the spine. Every pin other than the mesh link is on M4 there, off M6, where the spine's
+straps meet the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and span
+     - Ports
+   * - west, 2 to 12% of the spine, from the south
+     - ``scan_in`` and ``scan_out`` 0 to 7 (south tiles)
+   * - west, 13 to 45%
+     - AXI write address, data and response, buses in bit order
+   * - west, middle
+     - ``clk`` at the spine's centre line, ``cfg_clk``, resets, ``scan_en``, chains 16 and 17
+   * - west, 55 to 87%
+     - AXI read address and data
+   * - west, 88 to 98%
+     - ``scan_in`` and ``scan_out`` 8 to 15 (north tiles)
+   * - north, over the channel between tiles 5 and 6, on M3 and M5
+     - ``mesh_in_*`` and ``mesh_out_credit`` in the west half, ``mesh_out_*`` and
+       ``mesh_in_credit`` in the east half, flits in bit order
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - spine and mesh channel
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - spine and channels, not over the tiles
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - whole cluster, landing on the tiles' M6 pins
+   * - M8, M9
+     - 1.4 um
+     - 5.0 um, VDD and VSS 2.5 um apart
+     - whole cluster, M9 are the supply pins
+
+M8 and M9 straps of 1.4 um need 1.0 um of spacing to a long neighbour, so a VDD and VSS pair fits
+in 5.0 um, which divides the bump pitch. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um,
+in the tiles' grid too, and those between M8 and M9 one of 0.114 um, to keep the cut spacing of the
+rule deck. The stage runs ``check_power_grid`` on VDD and VSS, after giving M8 and M9 the
+resistance that the platform leaves out.
+
+Bump map
+~~~~~~~~
+
+``tools/bump_map.tcl`` reads the grid and writes ``build/cluster/bump_map.csv`` and
+``build/cluster/power_sources.toml``. The bumps are on a 50 um pitch over the whole outline,
+10 x 8 of them, with VDD at the south-west corner and the nets alternating in both directions. VSS
+straps are centred on odd multiples of 2.5 um and VDD straps on multiples of 5 um, so every pad of
+16 um lands on three M9 straps of its own net. Each pad feeds the grid at three points along each of
+them, which gives 360 feed points for each net. The keys in ``power_sources.toml`` belong in the
+``[power]`` table of the cluster's sign-off configuration. The script fails if any pad lands on
+fewer than two straps of its net.
+
+Scan
+~~~~
+
+The cluster's own flops are swapped to ``SDFH`` by the tile's script. After global placement they
+are split by the clock port behind their clock pin, found through the clock gates: chain 16 takes
+the ``clk`` flops and chain 17 the ``cfg_clk`` flops. Each chain runs east through the southern half
+of its flops and back west through the northern half, in 2 um columns of alternating direction, so
+both ends are near the scan pins on the west edge. Chains 0 to 15 run through the tiles.
+
+Placement
+~~~~~~~~~
+
+Global placement is not timing-driven, because the buffers that it would add join no region and
+would be pushed out of the switch's region. Repair then buffers the ports and repairs slew,
+capacitance, fanout and setup. Before detailed placement, every new cell joins the region that it
+sits in, so that the port and repair buffers stay beside their nets. Repair places the buffers of
+long nets on their straight line, which can lie over a tile, so the displacement limit of the
+detailed placer covers a tile's height. ``optimize_mirroring`` is not run, because it stops on the
+cut rows. The last stage reports the timing at the slow corner twice: with ``scan_en`` released,
+as in every stage, and with ``scan_en`` held at 0, which shows the functional paths alone.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The clock tree is not built yet. The plan for it is:
+
+* ``clk`` enters at the spine's centre line on the west edge and runs east without taps, on M6
+  with a non-default rule, to a root buffer at the middle of the spine above the switch.
+* From the root an H-tree of equal branches reaches the eight tile clock pins, each at the middle
+  of its tile's spine edge, and the switch's registers. The tile branches are balanced to each
+  other within 20 ps, and the tile insertion budget is about 200 ps at the slow corner.
+* The spine registers on tile links and the mesh port registers are built to the latency of the
+  tile's port registers, which the tile's view gives, so the links see little skew.
+* ``cfg_clk`` gets its own tree from its pin to the register block at the west end, built to the
+  ``clk`` latency at the registers where the two domains meet.
+
+Checking the cluster floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/check_floorplan.tcl`` checks the cluster with ``CHECK_LEVEL=cluster``::
+
+   CHECK_LEVEL=cluster FLOW_VARS=build/cluster/vars.tcl CHECK_DB=build/cluster/3_place.odb \
+     openroad -exit -no_init tools/check_floorplan.tcl
+
+``routing_layers``, ``pin_layers``, ``scan_enable`` and ``chains`` are those of the tile. A chain
+that enters a tile continues at the tile's ``scan_out`` of the same bit. The others are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``outline``
+     - width and height are multiples of the bump pitch
+   * - ``macro_orientation``
+     - eight tiles, 0 to 3 flush south and 4 to 7 flush north, each with its pins on the spine
+       edge, and no channel over 12 um
+   * - ``placement``
+     - every standard cell in the spine or the mesh channel, and every member of a region inside it
+   * - ``pin_sides``
+     - mesh pins on the north edge above the mesh channel, every other signal pin on the west edge
+       beside the spine
+
+Results
+~~~~~~~
+
+RESULTS_TABLE
 
 What is not done yet
 --------------------
 
-The cluster stages after synthesis need the tile's abstract (LEF and one Liberty view for each
-corner), which is written from the placed tile. Clock tree, routing and the cluster's grid and bump
-map are not part of this flow yet.
+Clock tree, routing and the cluster's IR-drop run are not part of this flow yet, and the cluster
+has so far been placed only on a view written from the tile's floorplan.

@@ -53,6 +53,35 @@ The cluster instantiates ``tile`` eight times as ``u_tile0`` to ``u_tile7``
 with no parameter override, so ``LANES`` is set by its default.
 
 
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Setup and hold
+     - met at 937.5 MHz at SS (0.63 V, 100 C) and FF, 5% OCV, uncertainty
+       32 ps setup and 8 ps hold
+   * - Static IR drop
+     - 3% per rail at 1.25 times peak power, shared as 0.6% in the tile and
+       1.8% in the cluster grid at the measured power
+   * - SLVT cells
+     - at most 32% of standard cells
+   * - Tile utilization
+     - 56% of the area that macros, halos and keep-outs leave free
+   * - Load-to-use
+     - at most 4 cycles without bank conflict
+   * - Tile to tile through the switch
+     - at most 6 cycles without contention
+   * - Throughput
+     - 2 MACs a cycle per tile and 16 in the cluster, one flit sent and one
+       received a cycle per tile
+   * - BIST
+     - all 64 banks pass in simulation of the final netlist
+
+
 Instruction set
 ---------------
 

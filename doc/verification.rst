@@ -6,7 +6,7 @@ drives only the cluster's ports. It loads tile programs through the mesh port,
 starts them through the register block, and compares what it reads back with
 the reference model. Eleven runs, selected with ``+test=NAME``, cover the
 sustained workload, the latency limits, BIST, the three kinds of reset and the
-cases of *Tringa design review*. Every check follows *Tringa compute cluster
+cases listed in *Design review*. Every check follows *Tringa compute cluster
 specification* and *Tringa cluster interface*, and never the RTL.
 
 
@@ -60,7 +60,7 @@ Test cases
 
 Tile programs are assembly files in ``tests/cases``. A case description
 (``.case``) names the program of each tile, with its symbols, and the extra
-flits that the mesh neighbour sends, as *Tringa reference model* describes.
+flits that the mesh neighbour sends, as *Reference model* describes.
 ``tests/make_cases.sh`` writes the long flit streams (``.flits``) and runs
 ``tools/make_case.py`` on every case, which writes three files beside it:
 
@@ -169,8 +169,9 @@ Runs
    * - ``channels``
      - Credit loops at one flit a cycle on a tile link and on the mesh link,
        channel flits behind store-write data, channel instructions on wrong
-       paths, and alternating channel and store-write flits at full rate.
-     - 1, 3, 5, 15
+       paths, push order from both slots, and alternating channel and
+       store-write flits at full rate.
+     - 1, 3, 5, 14, 15, 19
      - ``tile_stream_flits_per_cycle``, ``mesh_in_flits_per_cycle``,
        ``mesh_out_flits_per_cycle``, ``mixed_flits_per_cycle``
    * - ``stores``
@@ -185,10 +186,10 @@ Runs
      - 7, 8, 18
      -
    * - ``isa``
-     - RV32I and the vector subset against the model, push order from both
-       slots, ``chdest`` writes, ``FENCE.I`` after new code, illegal
+     - RV32I and the vector subset against the model on every tile,
+       ``chdest`` writes between pushes, ``FENCE.I`` after new code, illegal
        instructions, and new code run by setting the run bit again.
-     - 14, 16, 21
+     - 16, 21
      -
 
 Review cases 10, 11 and 12 are covered by timing, floorplan and IR-drop runs,
@@ -319,11 +320,13 @@ reset.
 
 Tile 6 writes an address pattern into 0x008 to 0x3FF (``pat_init.s``). The
 mesh neighbour sends it an address flit and 64 data flits for 0x200 to 0x3FF
-at full rate, and after 16 of them the bench sets and clears tile 6's reset
-bit. Then ``sw_check.s`` is loaded into tile 6 and reports the number of
-stream words it finds, which must form an unbroken run from the first slot,
-and the number of words anywhere in 0x008 to 0x3FF that differ from both the
-pattern and the stream, which must be 0. The bench requires:
+at full rate. After 16 of them the bench writes tile 6's reset bit with 1 and,
+at the response of that write, with 0, so the writes are closer than eight
+cycles and the bit's minimum hold sets the length of the reset. Then
+``sw_check.s`` is loaded into tile 6 and reports the number of stream words it
+finds, which must form an unbroken run from the first slot, and the number of
+words anywhere in 0x008 to 0x3FF that differ from both the pattern and the
+stream, which must be 0. The bench requires:
 
 * some stream words written, and some not;
 * at least 8 flits dropped in ``DROP_TILE`` during the reset, which lasts at
@@ -356,8 +359,8 @@ Last, the streams of tiles 4 and 5 must match the model.
        ``FLITS_RECEIVED`` and ``FLITS_SENT`` over the same kind of window, and
        must be 1.
    * - ``ch_swahead``
-     - The neighbour sends tile 5 eight groups of an address flit, a
-       store-write data flit and a channel flit, while tile 5 keeps bank 2,
+     - The neighbour sends tiles 1, 5 and 6 eight groups each of an address flit, a
+       store-write data flit and a channel flit, while each keeps bank 2,
        the bank of every store-write word, busy with loads between pops.
        Every pop must return the channel flit, and the store-write data must
        be in place.
@@ -366,6 +369,11 @@ Last, the streams of tiles 4 and 5 must match the model.
        push pair and a pop pair, and a loop exits through a mispredicted
        backward branch over a forward. Lost credits or flits would deadlock
        the later pushes or change the flits at the mesh port.
+   * - ``ch_order``
+     - Tiles 0, 1 and 5 push in slot 1 beside an older scalar, in slot 0
+       beside a younger lane operation and in slot 0 behind an older lane
+       operation, in successive cycles. The flits must leave in program
+       order.
    * - ``ch_mixed``
      - The neighbour sends tile 4 504 channel flits and 504 store-write data
        flits, alternating, at full rate, while tile 4 forwards the channel
@@ -388,7 +396,8 @@ and 3, interleaved the same way. Tile 2 waits for both flags and checks all
 four areas.
 
 ``mesh_drops`` sends flits with port codes 9 to 15 and kind 3 flits between
-eight channel flits for tile 1, which forwards them. Tile 0 pushes ten flits
+eight channel flits for tile 1, which forwards them, and sixteen flits with
+port code 8, which go straight back out on the mesh output. Tile 0 pushes ten flits
 to port 12, three kind 3 flits to tile 1 and one flit to the mesh port. The
 model's ``DROP_PORT`` of 17 and tile 1's ``SW_DROPS`` of 6 must match, and
 nothing may block.
@@ -404,16 +413,19 @@ while held and idle, and all 40 flits must match the model.
 ``isa``
 ~~~~~~~
 
-Case ``isa`` runs seven programs at once: ``isa_int.s`` (every RV32I
-instruction, loads of every width and offset, ignored address bits, every
-branch both ways, jumps, and every CSR form), ``isa_vec.s`` (the
-multiply-accumulate, add and compare cases of the reference model, a chain of
-dependent lane operations, and every group size of vector load and store),
-``fencei_recv.s`` and ``fencei_send.s`` (new code written by another tile
-behind a channel flag, then ``FENCE.I``), ``order.s`` (pushes from both slots
-and ``chdest`` writes between pushes), and ``illegal.s`` twice (a zero word,
-and ``vmv.v.v v30, v31``). Halted and illegal bits must clear when the run
-bits are cleared. Then ``run_a.s`` runs on tile 6, ``run_b.s`` is loaded at the
+Cases ``isa_int`` and ``isa_vec`` run the same program on all eight tiles.
+``isa_int.s`` covers every RV32I instruction, loads of every width and
+offset, ignored address bits, every branch both ways, jumps and every CSR
+form. ``isa_vec.s`` covers the multiply-accumulate, add and compare cases of
+the reference model, additions of equal exponents that cancel, a chain of
+dependent lane operations, and every group size of vector load and store.
+Case ``isa`` then runs ``order.s`` on tile 5 (``chdest`` writes between
+pushes), ``fencei_recv.s`` and
+``fencei_send.s`` on tiles 2 and 3 (two words of new code written by another
+tile behind a channel flag, then ``FENCE.I``), and ``illegal.s`` on tiles 4,
+6 and 7 (a zero word, ``JALR`` with a nonzero ``funct3``, and
+``vmv.v.v v30, v31``). Halted and illegal bits must clear when the run bits
+are cleared. Then ``run_a.s`` runs on tile 6, ``run_b.s`` is loaded at the
 same addresses, and setting the run bit again must run the new code.
 
 

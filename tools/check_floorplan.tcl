@@ -196,12 +196,13 @@ if {$level eq "tile"} {
   set channel_east [[[dict get $tiles 6] getBBox] xMin]
 
   # Cell placement
-  # Every standard cell sits in the spine or the mesh channel, and every member of a region inside it.
+  # Every standard cell but the taps sits in the spine or the mesh channel, and every member of a
+  # region inside it.
   set stray {}
   set outside {}
   set cell_area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       continue
     }
     set box [$inst getBBox]

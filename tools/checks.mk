@@ -1,0 +1,28 @@
+# Project checks
+
+OPENROAD ?= openroad
+export FLOW_HOME ?= /opt/orfs/flow
+CHECK_LEVEL ?= tile
+CHECK_DB ?= build/$(CHECK_LEVEL)/3_place.odb
+CHECK_VARS ?= build/$(CHECK_LEVEL)/vars.tcl
+
+.PHONY: checks check-vt check-utilization check-four-state check-scan
+
+checks: check-vt check-utilization check-four-state check-scan
+
+# Threshold-voltage share
+check-vt:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -exit -no_init -threads 1 tools/vt_share.tcl
+
+# Utilization of the free area
+check-utilization:
+	CHECK_DB=$(CHECK_DB) FLOW_VARS=$(CHECK_VARS) $(OPENROAD) -exit -no_init -threads 1 tools/utilization.tcl
+
+# Four-state reset simulation of the RTL
+check-four-state:
+	bash tools/four_state.sh
+
+# Scan shift through every chain
+# The cluster's run reads the tile's chain lengths, so run the tile first.
+check-scan:
+	bash tools/scan_shift.sh $(CHECK_DB) build/checks/scan_$(CHECK_LEVEL)
