@@ -59,6 +59,7 @@ record tile-place "$flow_status" $((SECONDS - flow_start))
 
 step floorplan-check make floorplan-check
 step early-tile signoff_step build/ci/early-tile.log signoff/tile.toml -j "$cores" --early build/tile/3_place.odb --out build/signoff/tile.early
+step tile-abstract make tile-abstract NUM_CORES=8
 step cluster-synth make cluster-synth NUM_CORES=8
 step early-cluster signoff_step build/ci/early-cluster.log signoff/cluster.toml -j "$cores" --early build/cluster/1_synth.v --out build/signoff/cluster.early
 

@@ -25,9 +25,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Port budgets outside the cluster
 set budget(mesh) 427
 set budget(axi) 1067
-# Each reset fans out to every register of its domain, so its period is split in half.
+# Each reset fans out to every register of its domain, so its period is split in half. cfg_rst_n also
+# resets the mesh drop counter, a clk register, so it gets half the clk period as well.
 set budget(reset) 533
-set budget(cfg_reset) 1067
+set budget(cfg_reset) 533
 set budget(scan) 533
 set budget(cfg_scan) 1067
 

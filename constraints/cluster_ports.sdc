@@ -1,8 +1,9 @@
 # Cluster ports and derates
 
 # Drivers and loads
-# The clock ports get no driving cell, because an abstract's timing model would count it into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n cfg_rst_n axi_aw* axi_w* axi_bready axi_ar* axi_rready mesh_in_flit* mesh_in_valid mesh_out_credit scan_en scan_in*}]
+# An abstract's timing views are written from a copy of this file without driving cells, because
+# write_timing_model would count the clock ports' drivers into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk rst_n cfg_rst_n axi_aw* axi_w* axi_bready axi_ar* axi_rready mesh_in_flit* mesh_in_valid mesh_out_credit scan_en scan_in*}]
 set_load 4.0 [all_outputs]
 
 # On-chip variation
@@ -36,10 +37,14 @@ set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
 
 # Scan
 # Chains 0 to 16 run through clk registers and chain 17 through cfg_clk registers.
-set clk_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-6])\]}]
-set clk_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-6])\]}]
-set_input_delay {*}$core -max $budget(scan) [concat [get_ports scan_en] $clk_scan_in]
-set_input_delay {*}$core -min 0 [concat [get_ports scan_en] $clk_scan_in]
+set clk_scan_in [get_ports scan_en]
+set clk_scan_out {}
+for {set chain 0} {$chain <= 16} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max $budget(scan) $clk_scan_in
+set_input_delay {*}$core -min 0 $clk_scan_in
 set_output_delay {*}$core -max $budget(scan) $clk_scan_out
 set_output_delay {*}$core -min 0 $clk_scan_out
 set_input_delay {*}$config -max $budget(cfg_scan) [get_ports {scan_in[17]}]

@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fault",
+      "+test=bist_fault +bist_fault=u_tile5.u_local_store.bank[2]",
       "+test=rst",
       "+test=cfg_rst",
       "+test=tile_reset",

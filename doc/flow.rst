@@ -168,7 +168,7 @@ The tile is a rectangle of 113.400 x 185.220 um. The eight banks of 16.72 x 42.0
 columns of four, flush with the east and west edges and with the north edge of the core. The east
 column is in R0 and the west column in MY, so that every bank's pins face the central logic column.
 The band of 16.9 um between the banks and the south edge is free of banks and holds the channel
-unit. The south edge is the spine edge in every copy, because the cluster places its north row MX.
+unit. The south edge is the spine edge in every copy, because the cluster places its south row MX.
 
 The outline comes from the first synthesis after the scan swap.
 
@@ -396,10 +396,11 @@ Bump map
 ``tools/bump_map.tcl`` reads the grid and writes ``build/cluster/bump_map.csv`` and
 ``build/cluster/power_sources.toml``. The bumps are on a 50 um pitch over the whole outline,
 10 x 8 of them, with VDD at the south-west corner and the nets alternating in both directions. VSS
-straps are centred on odd multiples of 2.5 um and VDD straps on multiples of 5 um, so every pad of
-16 um lands on three M9 straps of its own net. Each pad feeds the grid at three points along each of
-them, which gives 360 feed points for each net. The keys in ``power_sources.toml`` belong in the
-``[power]`` table of the cluster's sign-off configuration. The script fails if any pad lands on
+straps are centred on odd multiples of 2.5 um and VDD straps on multiples of 5 um, so every VDD pad
+of 16 um lands on three M9 straps of its own net and every VSS pad on four, two of them at the pad's
+edges. Each pad feeds the grid at three points along each of them, which gives 360 VDD and 480 VSS
+feed points. The keys in ``power_sources.toml`` belong in the ``[power]`` table of the cluster's
+sign-off configuration. The script fails if any pad lands on
 fewer than two straps of its net.
 
 Scan
@@ -468,10 +469,39 @@ that enters a tile continues at the tile's ``scan_out`` of the same bit. The oth
 Results
 ~~~~~~~
 
-RESULTS_TABLE
+The first placement ran on views written from the tile's floorplan, with ideal clocks and
+parasitics estimated from placement, so its timing is an estimate. Timing the same placement again
+on views from the placed tile gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - stage reached
+     - ``3_place.odb``, legal placement
+   * - standard cells
+     - 5,213 um2, all in the spine and the mesh channel, every region member inside its region
+   * - power grid
+     - ``check_power_grid`` passes on VDD and VSS
+   * - bump map
+     - 80 bumps, every pad on three or four straps of its own net
+   * - setup at the slow corner
+     - WNS -75.5 ps, TNS -253.9 ps, in four endpoints
+   * - hold
+     - worst slack +0.2 ps
+   * - floorplan and scan check
+     - 8 passed, 0 failed
+
+The failing paths run from ``scan_in`` 6, 7, 14 and 15 on the west edge to the scan inputs of
+tiles 3 and 7, about 400 um away, through one port buffer and an unbuffered wire of 450 ps. The
+tile's view has no condition on its scan arcs, so these paths are timed at the core clock whether
+``scan_en`` is released or held at 0, and both reports give the same figures. The worst path of the
+cluster's own logic has 2.1 ps of slack, into the BIST sequencer.
 
 What is not done yet
 --------------------
 
-Clock tree, routing and the cluster's IR-drop run are not part of this flow yet, and the cluster
-has so far been placed only on a view written from the tile's floorplan.
+Clock tree, routing and the cluster's IR-drop run are not part of this flow yet. The long scan
+wires to tiles 3 and 7 need repeaters, and ``scan_en``, which reaches about 7,200 scan flops and
+the eight tiles, needs a buffer tree of its own rather than repair's chains.

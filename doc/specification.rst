@@ -903,10 +903,11 @@ Cluster
 ~~~~~~~
 
 The cluster is a rectangle with two rows of four tiles. Tiles 0 to 3 form the
-south row and tiles 4 to 7 the north row, numbered west to east. The north
-row is placed mirrored about the x axis (MX), so every tile faces the spine
-with its south edge as drawn. The channels between neighbouring tiles are at
-most 12 um wide.
+south row and tiles 4 to 7 the north row, numbered west to east. The tile's
+pins and its macro-free band are on its south edge as drawn, so the south row
+is placed mirrored about the x axis (MX) and the north row as drawn (R0), and
+every tile faces the spine with its pin edge. The channels between
+neighbouring tiles are at most 12 um wide.
 
 The spine between the rows holds the register block and the BIST sequencer at
 its west end, next to the AXI pins, and the whole switch in its middle, so that

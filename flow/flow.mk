@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 # The platform lists DFFHQx4 for every flop, and it has no scan twin, so synthesis may not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place cluster-synth cluster-place FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check FORCE
 FORCE:
 
 # Content stamps
@@ -126,18 +126,127 @@ tile-floorplan: build/tile/2_floorplan.odb
 tile-gpl: build/tile/3_2_scan_stitch.odb
 tile-place: build/tile/3_place.odb
 
+# Tile abstract
+# The abstract is written from the newer of the placed tile and its floorplan. Each corner's view is
+# written in a session of its own, and the LEF with the slow one. Sign-off also times a typical corner.
+TILE_ABSTRACT_SOURCE = $(firstword $(shell ls -t build/tile/3_place.odb build/tile/2_floorplan.odb 2>/dev/null))
+TILE_ABSTRACT_VIEWS = build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib build/tile/tile_typical.lib
+
+define abstract_session
+	FLOW_VARS=build/tile/vars.tcl ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$(1) \
+	  ABSTRACT_SDC=build/tile_abstract/tile_$(1).sdc ABSTRACT_LIB=build/tile_abstract/tile_$(1).lib $(2) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/tile_abstract.tcl 2>&1 | tee build/tile_abstract/tile_$(1).log
+	@test -s build/tile_abstract/tile_$(1).lib
+endef
+
+build/tile_abstract/stamp: FORCE
+	@test -n "$(TILE_ABSTRACT_SOURCE)" -a -f build/tile/vars.tcl || { echo "tile-abstract: no tile database, run make tile-floorplan first" >&2; exit 1; }
+	$(call content_stamp,$(TILE_ABSTRACT_SOURCE) build/tile/vars.tcl $(FLOW_SCRIPTS)/tile_abstract.tcl constraints/tile_func.sdc constraints/tile_ports.sdc,$(TILE_ABSTRACT_SOURCE))
+
+$(TILE_ABSTRACT_VIEWS) &: build/tile_abstract/stamp
+	@echo "== tile abstract from $(TILE_ABSTRACT_SOURCE)"
+	rm -f build/tile_abstract/tile.lef build/tile_abstract/tile_*.lib
+	$(call abstract_session,slow,ABSTRACT_LEF=build/tile_abstract/tile.lef)
+	@test -s build/tile_abstract/tile.lef
+	$(call abstract_session,fast,)
+	$(call abstract_session,typical,)
+	cp build/tile_abstract/tile.lef build/tile_abstract/tile_*.lib build/tile/
+	echo $(TILE_ABSTRACT_SOURCE) > build/tile_abstract/source
+
+tile-abstract: $(TILE_ABSTRACT_VIEWS)
+
 # Cluster
 CLUSTER_SOURCES = $(if $(wildcard designs/cluster.json),designs/cluster.json $(shell python3 $(FLOW_SCRIPTS)/design_files.py designs/cluster.json),$(wildcard rtl/*.sv))
 
 build/cluster/stamp/synth: FORCE
 	$(call content_stamp,$(CLUSTER_SOURCES) flow/cluster/config.mk flow/flow.mk constraints/cluster_func.sdc constraints/cluster_ports.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
 
+# Yosys writes the tile black box with its default parameter as an override, which OpenSTA cannot
+# read. The override is dropped, because the cluster instantiates the tile with its defaults.
 build/cluster/1_synth.v: build/cluster/stamp/synth
 	$(call synth_recipe,cluster)
+	perl -0pi -e 's/^(\s*tile) #\((?:[^()]|\([^()]*\))*\)/$$1/mg' $@
 
 cluster-synth: build/cluster/1_synth.v
 
-# The cluster's own floorplan and placement stages need the tile's abstract, which is not written yet.
-cluster-place: build/cluster/1_synth.v
-	@echo "cluster-place: the cluster floorplan and placement stages are not in the flow yet" >&2
-	@exit 1
+build/cluster/stamp/vars: FORCE
+	$(call content_stamp,flow/cluster/config.mk flow/cluster/place.mk,$(FLOW_DONT_USE))
+
+build/cluster/vars.tcl: build/cluster/stamp/vars
+	$(call vars_recipe,cluster)
+
+# Cluster stages
+# Every stage reads the tile's views, so a new abstract reruns them all.
+CLUSTER_STAMPS = $(STAGE_STAMPS) $(TILE_ABSTRACT_VIEWS)
+
+build/cluster/stamp/%: $$(CLUSTER_INPUT_$$*) build/cluster/vars.tcl $(TILE_ABSTRACT_VIEWS) FORCE
+	$(call content_stamp,$(CLUSTER_STAMPS) $(FLOW_SCRIPTS)/$(CLUSTER_SCRIPT_$*).tcl build/cluster/vars.tcl $(CLUSTER_INPUT_$*),)
+
+CLUSTER_SCRIPT_2_1_floorplan = cluster_floorplan
+CLUSTER_INPUT_2_1_floorplan = build/cluster/1_synth.v
+CLUSTER_SCRIPT_2_2_scan_swap = scan_swap
+CLUSTER_INPUT_2_2_scan_swap = build/cluster/2_1_floorplan.odb
+CLUSTER_SCRIPT_2_3_pins = cluster_pins
+CLUSTER_INPUT_2_3_pins = build/cluster/2_2_scan_swap.odb
+CLUSTER_SCRIPT_2_4_power_grid = cluster_power_grid
+CLUSTER_INPUT_2_4_power_grid = build/cluster/2_3_pins.odb
+CLUSTER_SCRIPT_3_1_global_place = cluster_global_place
+CLUSTER_INPUT_3_1_global_place = build/cluster/2_floorplan.odb
+CLUSTER_SCRIPT_3_2_scan_stitch = cluster_scan_stitch
+CLUSTER_INPUT_3_2_scan_stitch = build/cluster/3_1_global_place.odb
+CLUSTER_SCRIPT_3_3_repair = repair
+CLUSTER_INPUT_3_3_repair = build/cluster/3_2_scan_stitch.odb
+CLUSTER_SCRIPT_3_4_detail_place = cluster_detail_place
+CLUSTER_INPUT_3_4_detail_place = build/cluster/3_3_repair.odb
+
+build/cluster/2_1_floorplan.odb: build/cluster/stamp/2_1_floorplan
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_2_1_floorplan),$(CLUSTER_INPUT_2_1_floorplan))
+
+build/cluster/2_2_scan_swap.odb: build/cluster/stamp/2_2_scan_swap
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_2_2_scan_swap),$(CLUSTER_INPUT_2_2_scan_swap))
+
+build/cluster/2_3_pins.odb: build/cluster/stamp/2_3_pins
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_2_3_pins),$(CLUSTER_INPUT_2_3_pins))
+
+build/cluster/2_4_power_grid.odb: build/cluster/stamp/2_4_power_grid
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_2_4_power_grid),$(CLUSTER_INPUT_2_4_power_grid))
+
+build/cluster/3_1_global_place.odb: build/cluster/stamp/3_1_global_place
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_3_1_global_place),$(CLUSTER_INPUT_3_1_global_place))
+
+build/cluster/3_2_scan_stitch.odb: build/cluster/stamp/3_2_scan_stitch
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_3_2_scan_stitch),$(CLUSTER_INPUT_3_2_scan_stitch))
+
+build/cluster/3_3_repair.odb: build/cluster/stamp/3_3_repair
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_3_3_repair),$(CLUSTER_INPUT_3_3_repair))
+
+build/cluster/3_4_detail_place.odb: build/cluster/stamp/3_4_detail_place
+	$(call stage_recipe,cluster,$(CLUSTER_SCRIPT_3_4_detail_place),$(CLUSTER_INPUT_3_4_detail_place))
+
+build/cluster/2_floorplan.odb: build/cluster/2_4_power_grid.odb
+	cp $< $@
+
+build/cluster/3_place.odb: build/cluster/3_4_detail_place.odb
+	cp $< $@
+
+# Bump map and feed points
+build/cluster/bump_map.csv build/cluster/power_sources.toml &: build/cluster/2_floorplan.odb tools/bump_map.tcl
+	rm -f build/cluster/power_sources.toml
+	FLOW_VARS=build/cluster/vars.tcl BUMP_DB=$< BUMP_MAP=build/cluster/bump_map.csv BUMP_SOURCES=build/cluster/power_sources.toml \
+	  $(OPENROAD) -exit -no_init tools/bump_map.tcl 2>&1 | tee build/cluster/bump_map.log
+	@test -s build/cluster/power_sources.toml
+
+# Placed picture
+build/cluster/cluster_placed.png: build/cluster/3_place.odb $(FLOW_SCRIPTS)/cluster_image.tcl $(FLOW_SCRIPTS)/cluster_image.py
+	rm -f $@
+	FLOW_VARS=build/cluster/vars.tcl IMAGE_DB=$< IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit -no_init $(FLOW_SCRIPTS)/cluster_image.tcl 2>&1 | tee build/cluster/cluster_placed.log
+	@test -s $@
+
+cluster-floorplan: build/cluster/2_floorplan.odb build/cluster/bump_map.csv
+cluster-gpl: build/cluster/3_2_scan_stitch.odb
+cluster-place: build/cluster/3_place.odb build/cluster/bump_map.csv build/cluster/cluster_placed.png
+
+# Floorplan and scan check of the placed cluster
+cluster-check: build/cluster/3_place.odb
+	CHECK_LEVEL=cluster FLOW_VARS=build/cluster/vars.tcl CHECK_DB=$< $(OPENROAD) -exit -no_init tools/check_floorplan.tcl

@@ -137,7 +137,11 @@ module bist_sequencer (
 
                 // Record the result and move on
                 SEQUENCE_RECORD: begin
-                    fail[tile*8 +: 8] <= fail_seen;
+                    for (int index = 0; index < 8; index++) begin
+                        if (tile == 3'(index)) begin
+                            fail[index*8 +: 8] <= fail_seen;
+                        end
+                    end
                     passed <= passed + 7'(4'd8 - failed_banks);
                     under_test[tile] <= 1'b0;
                     if (tile == 3'd7) begin

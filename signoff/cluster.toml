@@ -16,7 +16,7 @@ model = ["tb/fakeram_256x64.sv"]
 name = "tile"
 lef = "build/tile/tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/tile_slow.lib", fast = "build/tile/tile_fast.lib" }
+lib = { slow = "build/tile/tile_slow.lib", typical = "build/tile/tile_typical.lib", fast = "build/tile/tile_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -36,3 +36,30 @@ reason = "scan flops are swapped in and chains stitched after placement"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Drivers, loads and the project's own port budgets
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mesh_*", "axi_*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "cfg_rst_n", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

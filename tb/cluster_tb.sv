@@ -133,7 +133,6 @@ module cluster_tb;
     mesh_neighbour mesh (
         .clk        (clk),
         .rst_n      (rst_n),
-        .cycle      (cycle),
         .in_flit    (mesh_in_flit),
         .in_valid   (mesh_in_valid),
         .in_credit  (mesh_in_credit),

@@ -600,6 +600,9 @@
         // Pushes and pops on wrong paths
         run_case("ch_wrongpath");
 
+        // Pushes from slot 0 and slot 1 in successive cycles
+        run_case("ch_order");
+
         // Channel, store-write, channel: the store-write flits do not wait for the pops
         case_load("ch_mixed");
         case_start(1'b1);
@@ -708,6 +711,8 @@
         logic [31:0] status;
 
         watchdog_cycles = 60000;
+        run_case("isa_int");
+        run_case("isa_vec");
         run_case("isa");
         reg_expect(REG_TILE_STATUS, 32'h0, 32'hFFFF, "TILE_STATUS halted and illegal bits with the run bits clear");
 

@@ -3,7 +3,6 @@
 module mesh_neighbour (
     input  logic        clk,
     input  logic        rst_n,
-    input  longint      cycle,
 
     // Toward the cluster's mesh input
     output logic [71:0] in_flit,
@@ -28,8 +27,6 @@ module mesh_neighbour (
     logic stage_valid = 1'b0;
     logic credit_in_reg = 1'b0;
     longint sent_count = 0;
-    longint first_sent_cycle = -1;
-    longint last_sent_cycle = -1;
     longint arrived_count = 0;
 
     // Receive side: port register, mesh input FIFO of eight, credit return register
@@ -46,8 +43,6 @@ module mesh_neighbour (
     logic [71:0] received[$];
     int received_by_source[0:15];
     longint received_count = 0;
-    longint first_cycle[0:15];
-    longint last_cycle[0:15];
 
     // Raw flits driven once, whatever the credits and the reset
     logic [71:0] forced_queue[$];
@@ -60,11 +55,8 @@ module mesh_neighbour (
         in_flit = '0;
         in_valid = 1'b0;
         out_credit = 1'b0;
-        for (int port = 0; port < 16; port++) begin
+        for (int port = 0; port < 16; port++)
             received_by_source[port] = 0;
-            first_cycle[port] = -1;
-            last_cycle[port] = -1;
-        end
     end
 
     task automatic fail(input string message);
@@ -93,14 +85,9 @@ module mesh_neighbour (
     // Forget what was received
     task automatic clear_received();
         received.delete();
-        for (int port = 0; port < 16; port++) begin
+        for (int port = 0; port < 16; port++)
             received_by_source[port] = 0;
-            first_cycle[port] = -1;
-            last_cycle[port] = -1;
-        end
         received_count = 0;
-        first_sent_cycle = -1;
-        last_sent_cycle = -1;
     endtask
 
     // Wait until every queued flit has left and every credit has come back
@@ -163,9 +150,6 @@ module mesh_neighbour (
             if (stage_valid) begin
                 in_flit <= stage_flit;
                 sent_count <= sent_count + 1;
-                if (first_sent_cycle < 0)
-                    first_sent_cycle <= cycle + 1;
-                last_sent_cycle <= cycle + 1;
             end
 
             // Receive side
@@ -177,9 +161,6 @@ module mesh_neighbour (
                 received.push_back(head);
                 received_by_source[head[71:68]]++;
                 received_count <= received_count + 1;
-                if (first_cycle[head[71:68]] < 0)
-                    first_cycle[head[71:68]] = cycle;
-                last_cycle[head[71:68]] = cycle;
             end
             stage_valid <= take_loop || take_queue;
             if (take_loop || take_queue)

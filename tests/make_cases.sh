@@ -38,6 +38,14 @@ mixed = [flit(4, 1, 2, 0x1000)]
 for i in range(504):
     mixed.append(flit(4, 0, 0, 0x3C00000000000000 + i))
     mixed.append(flit(4, 2, 2, 0x5500000000000000 + i))
+swahead = []
+for k in range(8):
+    for tile in (1, 5, 6):
+        swahead.append(flit(tile, 1, 0, 0x3010 + 64 * k))
+        swahead.append(flit(tile, 2, 0, 0x5D00000000000000 + (tile << 48) + k))
+        swahead.append(flit(tile, 0, 0, 0xC4A7000000000000 + (tile << 48) + k))
+write("swahead.flits", "for tiles 1, 5 and 6, eight times an address flit, a store-write data flit and a channel flit",
+      swahead)
 write("ch_mixed.flits", "an address flit, then channel and store-write flits alternating, to tile 4", mixed)
 PYTHON
 

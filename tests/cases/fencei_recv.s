@@ -1,7 +1,8 @@
 # New code behind a channel flag
 # Calls a routine, then waits for a flag from tile 3, which first rewrites
-# the routine through the store-write port. After FENCE.I the second call
-# must run the new routine. The mailbox gets the two results, 0x0102.
+# the two words of the routine through the store-write port. After FENCE.I
+# the second call must run the new routine. The mailbox gets the two
+# results, 0x0106.
 
         jal  ra, routine
         mv   s0, a0
@@ -16,4 +17,6 @@
         .org 0x40
 routine:
         li   a0, 1
+        nop
+        nop
         ret

@@ -1,0 +1,71 @@
+# Tile abstract
+
+source $::env(FLOW_VARS)
+set corner $::env(ABSTRACT_CORNER)
+set source_db $::env(ABSTRACT_SOURCE)
+puts "tile abstract: $corner corner from $source_db"
+
+# Read one corner only
+# With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold
+# at the top. The typical corner takes the banks' only view as it is.
+read_db $source_db
+set corner_libs [dict get [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]] $corner]
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+
+# Copy the SDC without its driving cells
+# write_timing_model counts a port's driving cell into every arc, so the view would be about 25 ps
+# optimistic at the top. The copy inlines the sourced port file, which carries the set_driving_cell.
+proc inline_sdc {path} {
+  set text ""
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> sourced]} {
+      append text [inline_sdc $sourced]
+    } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
+      append text "$line\n"
+    }
+  }
+  close $handle
+  return $text
+}
+set sdc_copy $::env(ABSTRACT_SDC)
+file mkdir [file dirname $sdc_copy]
+set handle [open $sdc_copy w]
+puts -nonewline $handle [inline_sdc $::env(SDC_FILE)]
+close $handle
+read_sdc $sdc_copy
+
+# Time shift paths too
+# The flow releases scan_en in every stage, and the view follows it, so that the cluster sees the scan ports' arcs.
+unset_case_analysis [get_ports scan_en]
+
+# Parasitics of a placed tile
+source $::env(PLATFORM_DIR)/setRC.tcl
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced == 0} {
+  puts "tile abstract: placed tile, wires estimated from placement"
+  estimate_parasitics -placement
+} else {
+  puts "tile abstract: $unplaced cells unplaced, ideal wires"
+}
+
+# Timing view
+write_timing_model -library_name tile_$corner -cell_name tile $::env(ABSTRACT_LIB)
+puts "tile abstract: wrote $::env(ABSTRACT_LIB)"
+
+# Physical view
+# Every layer that the tile routes on is covered, because the database may not be routed yet.
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+  puts "tile abstract: wrote $::env(ABSTRACT_LEF)"
+}
