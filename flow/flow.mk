@@ -52,7 +52,7 @@ define stage_recipe
 	mv $@.partial $@
 endef
 
-STAGE_STAMPS = $(FLOW_SCRIPTS)/load.tcl $(wildcard constraints/*.sdc)
+STAGE_STAMPS = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_chain.tcl $(wildcard constraints/*.sdc)
 
 # Tile
 TILE_SOURCES = $(if $(wildcard designs/tile.json),designs/tile.json $(shell python3 $(FLOW_SCRIPTS)/design_files.py designs/tile.json),$(wildcard rtl/*.sv))

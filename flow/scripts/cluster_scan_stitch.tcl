@@ -1,6 +1,7 @@
 # Cluster scan stitching by clock and location
 
 source flow/scripts/load.tcl
+source flow/scripts/scan_chain.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -81,43 +82,9 @@ foreach clock $::env(SCAN_CLOCKS) {
   set half [expr {[llength $flops] / 2}]
   set order [concat [snake [lrange $flops 0 [expr {$half - 1}]] increasing] [snake [lrange $flops $half end] decreasing]]
 
-  # Connect scan_in to the first SI and each QN to the next SI
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $net
-  }
-  foreach inst $order {
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $net
-    }
-  }
-
-  # Drive scan_out through a buffer at the pin
-  # The RTL ties scan_out low, so the port leaves its tie net first.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$scan_out getNet]
-  if {$tie_net ne "NULL"} {
-    $scan_out disconnect
-    if {[llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tie_net
-    }
-  }
-  set flavour [string range [[[lindex $order end] getMaster] getName] end end]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$flavour] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $net
-  set out_net [odb::dbNet_create $block "scan_out_$chain"]
-  [$buffer findITerm Y] connect $out_net
-  $scan_out connect $out_net
-  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  # Wire the chain and place its scan_out buffer beside the pin
+  set buffer [stitch_chain $chain $order]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
   $buffer setLocation [expr {[$pin_box xMax] + $dbu}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 

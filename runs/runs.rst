@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow
+corner with placement parasitics and ideal clocks; hold is at the fast
+corner. Overflow and DRC count need global and detailed routing, which no run
+has reached yet. Area is the core's cell area including the SRAM banks or the
+tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile place 1
+     - d66a129
+     - setup repair (stopped)
+     - -1,633
+     - -5,150,458
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Tile placement 1*
+   * - tile place 2
+     - 9453191
+     - detailed placement
+     - -1.36
+     - -2.66
+     - +7.65
+     - n/a
+     - n/a
+     - 12,382
+     - *Tile placement 2*
+   * - cluster place 1
+     - d66a129 (own logic), tile floorplan views
+     - detailed placement
+     - -75.5
+     - -253.9
+     - +0.2
+     - n/a
+     - n/a
+     - n/a
+     - *Cluster placement 1 and 2*
+   * - cluster place 2
+     - b408154
+     - detailed placement
+     - -50.0
+     - -76.6
+     - +2.1
+     - n/a
+     - n/a
+     - 173,393
+     - *Cluster placement 1 and 2*
+
+The cell counts, the ``LANES`` setting and the outlines are recorded in
+*First synthesis: cell counts, LANES and outlines*.

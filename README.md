@@ -3,27 +3,92 @@
 Tringa is a message-passing SIMD compute cluster for AI inference, built in
 the ASAP7 kit for a 937.5 MHz core clock. A cluster holds eight tiles, a 9x9
 credit-based flit switch, an AXI4-Lite register block and a BIST sequencer.
-Each tile is a dual-issue RV32I core with BF16/FP32 vector lanes, a 16 KB
-local store in eight SRAM banks, and a channel unit. The `tile` partition is
-hardened once and placed eight times under the `cluster` top.
+Each tile is a dual-issue RV32I core with BF16/FP32 vector lanes (`LANES` = 2),
+a 16 KB local store in eight SRAM banks, and a channel unit. The `tile`
+partition is hardened once and placed eight times under the `cluster` top,
+which is 500 x 400 um.
 
-Status: the specification and the build skeleton are in place; RTL, testbench
-and flow are being brought up. Nothing is signed off.
+![Placed cluster](doc/images/cluster_placed.png)
+
+The picture is the placed cluster of run *cluster place 2* (tiles blue,
+register block red, switch green, mesh port orange), drawn by
+`flow/scripts/cluster_image.tcl` during `make cluster-place`.
+
+**Status: not signed off.** Both levels are synthesized at full size and
+placed with scan chains stitched. The testbench passes all eleven runs on the
+RTL and meets every throughput and latency target. Clock trees, routing, GDS,
+the full `signoff` run, IR drop and gate-level BIST have not been run, and
+every check that needs them is listed in `signoff/pending`.
+
+## Targets
+
+Figures are from the runs named, listed in `runs/runs.rst`; the bench figures
+are from `signoff run signoff/cluster.toml --only lock,design,bench,mutants`
+at commit b408154.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off; within 53 ps when placed | tile -1.36 ps, cluster -50.0 ps (placed, ideal clocks) | tile place 2, cluster place 2 | placement target met; sign-off open |
+| Hold, FF, 8 ps | met | tile +7.65 ps, cluster +2.1 ps (placed, before the tree) | same | open |
+| Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
+| Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
+| Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
+| Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
+| BIST | 64 banks pass on the final netlist | 64 on the RTL | bench `bist` | final netlist open |
+| SLVT share | at most 32% of cells | tile 22.4%, cluster 25.2% | `make check-vt` on the placed levels | met at placement |
+| Tile utilization | 56% of the free area | 45.8% before the clock tree | `make check-utilization` | open |
+| Static IR drop | 3% per rail at 1.25 x peak | not run | | open |
+| DRC and LVS | no class beyond a stock block's | not run | | open |
+| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 45,752 | *First synthesis* record | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 25,536 | *First synthesis* record | within the size limit |
+| Mutants | 85% of 30, 70% of 20 control | see CI | `signoff --only mutants` | see CI |
+
+## What is closed and what is open
+
+Closed: specification, interface and integration documents; design review
+with 21 cases; both Murphi models (`make model`, outside CI); the
+reference model and assembler; full RTL; the self-checking testbench;
+constraints by mode for both levels; the flow through detailed placement at
+both levels; the project's own checks for SLVT share, utilization, four-state
+reset and scan shift.
+
+Open: clock tree synthesis, routing, GDS and the hand-off views; the full
+`signoff` run at both levels; flat timing across both levels; IR drop with the
+bump map; coverage (from RTL freeze); tile utilization below 56% before the
+tree; BIST on the final netlist. `signoff/pending` lists each row.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | doc/specification.rst | the plan of record: instruction set, pipeline, switch, registers, floorplan, clocking |
-| doc/design_review.rst | review cases and what covers each |
+| doc/interface.rst | every port and register of both levels, contention and reset behaviour |
 | doc/integration.rst | clocks, resets, mesh link and power for chip integration |
+| doc/design_review.rst | review cases and the test or run that covers each |
+| doc/protocol_models.rst | the Murphi models of the link and the issue stage |
+| doc/reference_model.rst | assembler, reference model and the kernel's issue schedule |
+| doc/verification.rst | testbench runs and what each covers |
+| doc/flow.rst | the physical flow, floorplans and derived sizes |
+| doc/checks.rst | the project's own checks |
+| runs/ | run table and records |
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off of both
-levels), OpenROAD-flow-scripts with its asap7 platform, Yosys, OpenROAD,
-Verilator, Icarus Verilog and Python 3. `make model` also needs Debian's
+The project's sign-off is the installed `signoff` command; only its
+SIGNOFF PASS signs a level off. The project also needs
+OpenROAD-flow-scripts with its asap7 platform, Yosys (with `read_slang`),
+OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs Debian's
 `rumur`.
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make bench` | the testbench on the RTL through `signoff` |
+| `make tile-place`, `make cluster-place` | each level through detailed placement under `build/` |
+| `make checks` | SLVT share, utilization, four-state and scan-shift checks |
+| `make model` | the two Murphi models |
+| `make cases` | regenerates the test programs' images and expected results |
 
 ## Test command
 
