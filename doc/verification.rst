@@ -135,8 +135,9 @@ Runs
      - ``macs_per_cycle``, ``flits_per_cycle``, ``window_start_ns``,
        ``window_end_ns``
    * - ``latency``
-     - Load-to-use and tile-to-tile latency, measured by programs with the
-       ``cycle`` CSR.
+     - Load-to-use and tile-to-tile latency, and the issue cycle of a
+       consumer of each vector register's load word on every tile, measured
+       by programs with the ``cycle`` CSR.
      -
      - ``load_to_use_cycles``, ``switch_latency_cycles``
    * - ``bist``
@@ -162,15 +163,18 @@ Runs
      - 6
      -
    * - ``tile_reset``
-     - A tile's ``TILE_RESET`` bit with unread flits at the tile, and in the
-       middle of a store-write stream, while two other tiles stream.
+     - A tile's ``TILE_RESET`` bit with unread flits at the tile, in the
+       middle of a store-write stream while two other tiles stream, with
+       vector loads in flight, and with the tile's switch input FIFO full;
+       a one-cycle ``rst_n`` pulse with that FIFO full.
      - 6, 9
      -
    * - ``channels``
      - Credit loops at one flit a cycle on a tile link and on the mesh link,
        channel flits behind store-write data, channel instructions on wrong
-       paths, push order from both slots, and alternating channel and
-       store-write flits at full rate.
+       paths, push order from both slots, alternating channel and
+       store-write flits at full rate on every tile, and store-write streams
+       from every tile to every tile.
      - 1, 3, 5, 14, 15, 19
      - ``tile_stream_flits_per_cycle``, ``mesh_in_flits_per_cycle``,
        ``mesh_out_flits_per_cycle``, ``mixed_flits_per_cycle``
@@ -188,7 +192,9 @@ Runs
    * - ``isa``
      - RV32I and the vector subset against the model on every tile,
        ``chdest`` writes between pushes, ``FENCE.I`` after new code, illegal
-       instructions, and new code run by setting the run bit again.
+       instructions, new code run by setting the run bit again, ``ECALL``
+       and ``EBREAK`` as the younger of a pair, vector load words used in
+       their first ready cycle, and jumps and loops at high addresses.
      - 16, 21
      -
 
@@ -245,6 +251,15 @@ cycle. The bench reports the larger of the two pairs' values of
     ``switch_latency_cycles`` = R - 2 - S
 
 which must be at most 6. The specification's timing gives 5.
+
+Case ``lat_vload`` then runs ``lat_vload.s`` on every tile. For each of the
+30 vector registers it reads ``cycle``, issues the load group that holds the
+register, a ``vmv.v.v`` that reads it, and reads ``cycle`` again. A CSR
+instruction never pairs, so a move that issues in c4 + k, the first cycle
+that the result timing allows for word k, gives 6 + k cycles; an independent
+move pairs with the load and gives 2. The program sets one mailbox bit for
+each register whose count differs, and the bench requires the independent
+count of 2 and no bit set.
 
 ``bist``
 ~~~~~~~~
@@ -338,6 +353,23 @@ stream, which must be 0. The bench requires:
 
 Last, the streams of tiles 4 and 5 must match the model.
 
+Tile 7 then runs ``vl_spin.s``, vector loads of every group size back to
+back, and is reset after 300 cycles with loads in flight and its run bit
+cleared during the reset. ``CYCLES`` must read 0, and case ``vl_ready`` (see
+``isa``) must then match the model on every tile, tile 7 included.
+
+Tile 0 sends 20 flits with tag 0 to the mesh port while the neighbour takes
+none: exactly 14 must leave the tile, eight to the neighbour and six into
+tile 0's switch input FIFO. The bench resets tile 0, lets the neighbour drain
+and runs 64 flits with tag 1 at one a cycle. The mesh output must carry the
+eight flits from before the reset and then the 64, in order, and none of the
+six that the reset cleared from the FIFO. The same backlog is then built
+again and ``rst_n`` is pulsed low for one cycle, which is all that a
+synchronous reset needs. No flit may leave the mesh output afterwards while
+no tile runs; ``DROP_TILE``, ``DROP_PORT`` and tile 0's ``FLITS_SENT`` must
+read 0; and the program left in the store, run again, must deliver its 20
+flits exactly once.
+
 ``channels``
 ~~~~~~~~~~~~
 
@@ -380,6 +412,23 @@ Last, the streams of tiles 4 and 5 must match the model.
        flits. ``mixed_flits_per_cycle``, the rate of tile 4's
        ``FLITS_RECEIVED`` over a window of 512 cycles, must be 1.
        ``ch_dump`` then reads the 504 store-written words back.
+   * - ``ch_mix_all``
+     - The neighbour sends each tile in turn an address flit, 24 channel
+       flits and 24 store-write data flits alternating, and a last channel
+       flit, at full rate, so arrivals meet releases at the head of each
+       tile's input queue. Each tile forwards the 25 channel flits at one a
+       cycle and then sends the 24 store-written words to the mesh port; both
+       must match the model.
+   * - ``ch_mix_slow``
+     - The same stream, with each tile popping one flit every four cycles,
+       so that the input queue fills and arrivals meet releases at every
+       depth.
+   * - ``sw_fan``
+     - Every tile sends an address flit and eight data flits to every tile,
+       itself included, each into its own 64-byte block. Each tile polls the
+       last word of every block with back-to-back loads and then sends all 64
+       words to the mesh port, so a write pointer that did not advance, for
+       any source, leaves a word missing or misplaced.
 
 ``mesh``
 ~~~~~~~~
@@ -427,6 +476,19 @@ tile behind a channel flag, then ``FENCE.I``), and ``illegal.s`` on tiles 4,
 ``vmv.v.v v30, v31``). Halted and illegal bits must clear when the run bits
 are cleared. Then ``run_a.s`` runs on tile 6, ``run_b.s`` is loaded at the
 same addresses, and setting the run bit again must run the new code.
+
+``halt_pair.s`` runs on every tile with ``ECALL`` (tiles 0 to 3) or
+``EBREAK`` (tiles 4 to 7) at 0x2C, the younger of a decode pair behind a push
+at 0x28 that could pair with it. The push must reach the mesh port, the tile
+must halt, and the mailbox write and the two pushes after the halt must not
+happen. ``vl_ready.s`` loads groups of eight, four, two and one words, each
+first with old words, and pushes every register of the group straight after
+the load, so that the first push waits and word k is pushed in c4 + k, the
+first cycle the result timing of the specification allows; a push one cycle
+early would send the old word. ``far_jump.s`` calls code at fifteen addresses
+from 0x0200 to 0x3E00, which sets each of address bits 9 to 13, with
+``JAL``; each target runs a short loop from the fetch buffer and returns with
+``JALR``, and the checksum of counts and addresses must match the model.
 
 
 What is not covered

@@ -30,9 +30,11 @@ gives about 43,300 cells, which is nearer 27,000, but halves the MAC rate to 8
 a cycle in the cluster against the limit of 16. ``LANES`` therefore stays at 2.
 The count is within the size check's limit of 1.5 x 54,000 cells.
 
-The cluster's own logic synthesizes to 25,536 cells (switch 14,336, register
-block 10,348 with 43 counters), against 15,000 to 17,000 planned and a size
-limit of 1.5 x 30,000.
+The cluster's own logic synthesizes to 32,170 cells in the flow
+(``make cluster-synth``, commit b408154, with the tile as a black box), of
+which the switch with its nine FIFOs and outputs is about 14,300 and the
+register block with its 43 counters about 10,000. The plan had 15,000 to
+17,000. The count is within the size check's limit of 1.5 x 30,000 cells.
 
 Outlines
 --------
@@ -43,6 +45,6 @@ brings that to 8,144 um2. At 56% that needs 14,543 um2 of free area. With the
 four-bank columns 168 um high and a 16.9 um band at the spine end, the tile is
 113.4 x 185.22 um, which leaves 14,598 um2 of free rows.
 
-The cluster is 500 x 450 um: four tiles of 113.4 um with three channels of
-12 um take 489.6 um of the width, and two rows of 185.22 um with the spine
-take the height, each a multiple of the 50 um bump pitch.
+The cluster is 500 x 400 um: four tiles of 113.4 um with three channels of
+12 um take 489.6 um of the width, and two rows of 185.22 um with a spine of
+29.56 um take the height, each a multiple of the 50 um bump pitch.

@@ -149,6 +149,21 @@
         check(load_to_use >= 1 && load_to_use <= 4, $sformatf("load-to-use %0d cycles, the limit is 4", load_to_use));
         check(switch_latency <= 6, $sformatf("tile to tile %0d cycles, the limit is 6", switch_latency));
         set_run('0);
+
+        // Vector load words: a consumer of word k issues in c4 + k, an independent move pairs with the load
+        case_load("lat_vload");
+        case_start(1'b1);
+        case_check("lat_vload", 1'b1, 1'b1);
+        for (int t = 0; t < 8; t++) begin
+            read_tile(t, MAILBOX, probe);
+            note($sformatf("tile %0d vector load probe: %0d cycles independent, registers off time %08h", t,
+                           probe[31:30], probe[29:0]));
+            check(probe[31:30] == 2, $sformatf("tile %0d: a CSR read, a vector load paired with an independent move and a CSR read took %0d cycles, expected 2",
+                                               t, probe[31:30]));
+            check(probe[29:0] == 0, $sformatf("tile %0d: consumers of vector load words issued off the c4 + k timing for registers %08h",
+                                              t, probe[29:0]));
+        end
+        set_run('0);
     endtask
 
     // BIST of all 64 banks, with flits sent to each tile while it is under test
@@ -525,6 +540,111 @@
         check_mesh_output("tr_background");
         reg_expect(tile_register(5, MAILBOX), 32'hF0D00005, '1, "tile 5 MAILBOX");
         set_run('0);
+
+        tile_reset_vector_load();
+        tile_reset_switch_fifo();
+    endtask
+
+    // Tile 7 reset with vector loads in flight, then a program whose loads are used at once
+    task automatic tile_reset_vector_load();
+        logic [31:0] value;
+        note("tile 7 reset with vector loads in flight");
+        case_load("tr_vl_spin");
+        case_start(1'b1);
+        wait_cycles(300);
+        read_tile(7, CYCLES, value);
+        check(value > 250, $sformatf("tile 7 ran %0d cycles before its reset", value));
+        reg_write(REG_TILE_RESET, 32'h80);
+        set_run(run_bits & ~8'h80);
+        reg_write(REG_TILE_RESET, 32'h00);
+        wait_cycles(20);
+        reg_expect(tile_register(7, CYCLES), 32'h0, '1, "tile 7 CYCLES after its reset");
+        run_case("vl_ready");
+    endtask
+
+    // Tile 0's switch input FIFO full toward a stalled mesh neighbour, then a reset
+    task automatic fifo_backlog(output logic [31:0] sent_before);
+        case_load("tr_fifo_a");
+        mesh.clear_received();
+        mesh.sink_enable = 1'b0;
+        read_tile(0, FLITS_SENT, sent_before);
+        set_run(8'h01);
+        wait_cycles(200);
+    endtask
+
+    // Word k of a send.s stream of count flits: eight words in turn, then the first for the remainder
+    function automatic logic [63:0] send_word(input int k, input int count);
+        return 64'h5E00_0000_0000_0000 + 64'(k < count / 8 * 8 ? k % 8 : 0);
+    endfunction
+
+    task automatic check_stream(input int first, input int count, input int tag, input string what);
+        logic [71:0] got[$];
+        mesh.from_source(0, got);
+        check(got.size() == first + count, $sformatf("%s: %0d flits from tile 0, expected %0d", what, got.size(),
+                                                      first + count));
+        for (int i = 0; i < got.size() && i < first + count; i++) begin
+            logic [71:0] wanted;
+            wanted = i < first ? flit(0, KIND_CHANNEL, 0, send_word(i, 20))
+                               : flit(0, KIND_CHANNEL, tag, send_word(i - first, count));
+            if (got[i] != wanted) begin
+                fail($sformatf("%s: flit %0d from tile 0 is %018h, expected %018h", what, i, got[i], wanted));
+                break;
+            end
+        end
+    endtask
+
+    task automatic tile_reset_switch_fifo();
+        logic [31:0] sent_before;
+        logic [31:0] value;
+
+        // 8 flits at the neighbour, 6 in the switch input FIFO, then TILE_RESET
+        note("tile 0 reset with its switch input FIFO full");
+        fifo_backlog(sent_before);
+        read_tile(0, FLITS_SENT, value);
+        check(value - sent_before == 14, $sformatf("tile 0 sent %0d flits toward a stalled neighbour, expected 14",
+                                                   value - sent_before));
+        check(mesh.rx_fifo.size() == 8, $sformatf("%0d flits wait at the stalled neighbour, expected 8",
+                                                  mesh.rx_fifo.size()));
+        reg_write(REG_TILE_RESET, 32'h01);
+        set_run('0);
+        reg_write(REG_TILE_RESET, 32'h00);
+        wait_cycles(20);
+        mesh.sink_enable = 1'b1;
+        wait_cycles(60);
+
+        // After the reset, 64 flits at one a cycle, and nothing from the FIFO
+        case_load("tr_fifo_b");
+        case_start(1'b0);
+        wait_halted(8'h01, 5000);
+        wait_cycles(100);
+        check_stream(8, 64, 1, "after tile 0's reset");
+        set_run('0);
+
+        // The same backlog, then a rst_n pulse of one cycle
+        note("rst_n pulse of one cycle with tile 0's switch input FIFO full");
+        fifo_backlog(sent_before);
+        check(mesh.rx_fifo.size() == 8, $sformatf("%0d flits wait at the stalled neighbour, expected 8",
+                                                  mesh.rx_fifo.size()));
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        run_bits = '0;
+        mesh.clear_received();
+        mesh.sink_enable = 1'b1;
+        wait_cycles(100);
+        check(mesh.received_count == 0, $sformatf("%0d flits left the mesh output after the reset with no tile running",
+                                                  mesh.received_count));
+        reg_expect(REG_DROP_TILE, 32'h0, '1, "DROP_TILE after the rst_n pulse");
+        reg_expect(REG_DROP_PORT, 32'h0, '1, "DROP_PORT after the rst_n pulse");
+        reg_expect(tile_register(0, FLITS_SENT), 32'h0, '1, "tile 0 FLITS_SENT after the rst_n pulse");
+
+        // The program left in the store runs again: its 20 flits once each
+        set_run(8'h01);
+        wait_halted(8'h01, 5000);
+        wait_cycles(100);
+        check_stream(20, 0, 0, "after the rst_n pulse");
+        set_run('0);
     endtask
 
     // Flit rates of one tile over a window in the middle of a stream, from its counters
@@ -620,6 +740,13 @@
         case_start(1'b1);
         case_check("ch_dump", 1'b1, 1'b1);
         set_run('0);
+
+        // The same mixed stream on every tile in turn, then its store-write words
+        run_case("ch_mix_all");
+        run_case("ch_mix_slow");
+
+        // Store-write streams from every tile to every tile
+        run_case("sw_fan");
     endtask
 
     // Stores to one word at one, two and three cycles apart
@@ -714,6 +841,11 @@
         run_case("isa_int");
         run_case("isa_vec");
         run_case("isa");
+
+        // Halt as the younger of a pair, load words in their first ready cycle, far jumps and loops
+        run_case("halt_pair");
+        run_case("vl_ready");
+        run_case("far_jump");
         reg_expect(REG_TILE_STATUS, 32'h0, 32'hFFFF, "TILE_STATUS halted and illegal bits with the run bits clear");
 
         // Run, halt, new code at the same addresses, run again

@@ -46,6 +46,15 @@ for k in range(8):
         swahead.append(flit(tile, 0, 0, 0xC4A7000000000000 + (tile << 48) + k))
 write("swahead.flits", "for tiles 1, 5 and 6, eight times an address flit, a store-write data flit and a channel flit",
       swahead)
+mix_all = []
+for tile in range(8):
+    mix_all.append(flit(tile, 1, 1, 0x1000))
+    for i in range(24):
+        mix_all.append(flit(tile, 0, 0, 0x3C00000000000000 + (tile << 48) + i))
+        mix_all.append(flit(tile, 2, 1, 0x5500000000000000 + (tile << 48) + i))
+    mix_all.append(flit(tile, 0, 0, 0x3C00000000000000 + (tile << 48) + 24))
+write("mix_all.flits", "for each tile in turn, an address flit, then channel and store-write flits alternating",
+      mix_all)
 write("ch_mixed.flits", "an address flit, then channel and store-write flits alternating, to tile 4", mixed)
 PYTHON
 

@@ -40,7 +40,7 @@ at commit b408154.
 | Static IR drop | 3% per rail at 1.25 x peak | not run | | open |
 | DRC and LVS | no class beyond a stock block's | not run | | open |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 45,752 | *First synthesis* record | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 25,536 | *First synthesis* record | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,170 | *First synthesis* record | within the size limit |
 | Mutants | 85% of 30, 70% of 20 control | see CI | `signoff --only mutants` | see CI |
 
 ## What is closed and what is open
