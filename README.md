@@ -15,7 +15,8 @@ register block red, switch green, mesh port orange), drawn by
 `flow/scripts/cluster_image.tcl` during `make cluster-place`.
 
 **Status: not signed off.** Both levels are synthesized at full size and
-placed with scan chains stitched. The testbench passes all eleven runs on the
+placed with scan chains stitched. CI (`bash .ci/run`) passed all eleven steps
+on commit b408154. The testbench passes all eleven runs on the
 RTL and meets every throughput and latency target. Clock trees, routing, GDS,
 the full `signoff` run, IR drop and gate-level BIST have not been run, and
 every check that needs them is listed in `signoff/pending`.
@@ -41,7 +42,7 @@ at commit b408154.
 | DRC and LVS | no class beyond a stock block's | not run | | open |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 45,752 | *First synthesis* record | within the size limit |
 | Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,170 | *First synthesis* record | within the size limit |
-| Mutants | 85% of 30, 70% of 20 control | see CI | `signoff --only mutants` | see CI |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | `signoff --only mutants` at 3722b84 | met; four survivors listed below |
 
 ## What is closed and what is open
 
@@ -56,6 +57,24 @@ Open: clock tree synthesis, routing, GDS and the hand-off views; the full
 `signoff` run at both levels; flat timing across both levels; IR drop with the
 bump map; coverage (from RTL freeze); tile utilization below 56% before the
 tree; BIST on the final netlist. `signoff/pending` lists each row.
+
+Known weaknesses:
+
+- Four mutants survive the bench: the halt decoded as the younger of a decode
+  pair (`rtl/decoder.sv:240`), a lost reset on a vector-load flag
+  (`rtl/int_pipe.sv:427`), and two changes to the local store's `hold_issue`
+  (`rtl/local_store.sv:234-235`). Directed tests were added for the first two
+  and do not catch them yet.
+- The AXI readies are registers, so a handshake at the first `cfg_clk` edge
+  at which `rst_n` is low still completes; its write has no effect. The
+  interface document states this one-edge window.
+- The cluster's worst placed path (-50 ps) is `rst_n` from the west edge to
+  the mesh port's drop flag at the north end of the channel between tiles 5
+  and 6.
+- The tile is 1.7 times its planned cell count, mostly in the vector register
+  file's five read and three write ports (*First synthesis* record).
+- CI takes about 37 minutes, over its 20-minute aim: the mutant check takes
+  about 17 minutes beside the tile's placement, which takes about 24.
 
 ## Documents
 
