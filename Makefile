@@ -5,7 +5,7 @@ CORES ?= 8
 SIGNOFF ?= signoff
 
 # Targets
-.PHONY: floorplan-check all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster clean
+.PHONY: handoff floorplan-check all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster clean
 
 all: tile-place cluster-place
 
@@ -46,6 +46,16 @@ signoff-tile: build/tile/6_final.gds
 
 signoff-cluster: build/cluster/6_final.gds
 	$(SIGNOFF) run signoff/cluster.toml -j $(CORES)
+
+# Hand-off views
+# The cluster has no routing stages yet, so its final views have no rule and this target fails.
+HANDOFF_VIEWS = build/cluster/6_final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib \
+  build/cluster/cluster_fast.lib build/cluster/6_final.v build/cluster/6_final.spef \
+  constraints/cluster_func.sdc constraints/cluster_ports.sdc build/tile/6_final.gds build/cluster/bump_map.csv
+
+handoff: $(HANDOFF_VIEWS)
+	mkdir -p build/handoff
+	cp $^ build/handoff/
 
 # Floorplan and scan targets on the placed tile
 floorplan-check: build/tile/3_place.odb

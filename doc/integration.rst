@@ -67,4 +67,5 @@ Views
 The hand-off is the cluster's GDS, LEF, Liberty timing models for the slow and
 fast corners, netlist, SPEF and SDC, the tile's GDS, the bump and grid
 description and the IR-drop report at 1.25 times peak power. ``make handoff``
-writes them under ``build/handoff``.
+collects them under ``build/handoff``. The cluster is not routed yet, so that
+target stops at the first missing view.
