@@ -249,6 +249,111 @@ through the east half, in 10 um bands of alternating direction, so both ends are
 Each ``SI`` is connected to the previous flop's ``QN`` net, and the last ``QN`` drives ``scan_out``
 through a ``BUFx4``. The RTL's tie cell on ``scan_out`` is removed.
 
+Tile clock tree and routing
+---------------------------
+
+Four more targets take the placed tile to a routed layout. Each stage reads the previous database,
+and reruns only when its script, ``flow/scripts/load.tcl``, the SDC files, the level's settings or
+its own settings in ``flow/tile/route.mk`` change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make tile-cts``
+     - ``build/tile/4_cts.odb``: clock tree, setup and hold repair, legalized
+   * - ``make tile-route``
+     - ``build/tile/5_1_global_route.odb`` and ``build/tile/5_route.odb``: global and detailed
+       routes
+   * - ``make tile-final``
+     - ``build/tile/6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.gds``: filled,
+       supplies connected, streamed with the banks as empty cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Script
+     - What it does
+   * - ``4_cts.odb``
+     - ``cts.tcl``
+     - banks taken off the clock, tree built, each bank given a buffer of its own on the register
+       tree, SDC read again on the built tree, setup and hold repair, legalization
+   * - ``5_1_global_route.odb``
+     - ``global_route.tcl``
+     - pin access, global routing, repair of slew, setup and hold on global routes, antenna check
+   * - ``5_2_detail_route.odb``
+     - ``detail_route.tcl``
+     - detailed routing on four threads, antenna check, the router's marker count
+   * - ``6_final.odb``
+     - ``final.tcl``
+     - fill cells, ``global_connect``, database, DEF and netlist, extraction and timing at both
+       corners, GDS
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), since the
+platform's estimate of 51 ohm/um is well above M5's 19, and with ``BUFx12f`` and a ``BUFx16f`` root in
+SLVT. The tree builder treats the clock gates as macro sinks: it builds one tree to the 118 gates and
+one to the 1,968 ungated registers, and balances the two with delay buffers at the top of the
+register tree. Its dummy loads are left out, because it picks them from the fast corner's libraries
+and then finds no layout for them (CTS-0118).
+
+The banks are taken off the clock before the tree is built, since the builder would give them a
+macro tree of their own, clocked apart from the registers. Afterwards each bank gets a ``BUFx12f``
+of its own, 2.5 um from its clock pin, driven from the input of the nearest leaf buffer of the
+ungated tree. A bank's clock pin loads as much as 40 flops, so banks hung straight on a tree net
+slowed that net's edge for its registers by about 130 ps.
+
+After the tree, the stage sets ``::clock_tree_built`` and reads the SDC again, so that the port
+budgets count from the registers' mean clock arrival. The later stages set it before loading.
+Setup is repaired with the level's ``SETUP_SLACK_MARGIN`` and hold with its ``HOLD_SLACK_MARGIN``
+(20 ps) at both corners.
+
+Routing
+~~~~~~~
+
+Global routing reserves capacity per layer (``GRT_LAYER_ADJUSTMENT``: 0.45 on M2, 0.25 on M3, 0.2
+above) in its own script, so that the placer never reads it. The tree builder gives each tree's
+upper nets a double-spacing rule; global routing counted some 200 tracks of use in single gcells for
+five such nets, in columns tens of microns long, so the global-route stage takes those rules off.
+Clock nets route on M4 to M6 and signals on M2 to M6.
+
+The platform's technology LEF has no antenna rules, so ``repair_antennas`` and ``check_antennas``
+find nothing, and sign-off does not judge antennas on ASAP7 either.
+
+The final stage writes the database and the DEF before extraction, which drops the router's
+patches. It extracts with the platform's rules and reads the SPEF once for each corner. KLayout
+then streams the DEF with the platform's layer map and the cells' GDS, keeping the cells as
+instances. Its technology file is written beside the DEF as ``build/tile/6_final.lyt``, because it
+finds the LEFs relative to the DEF's folder.
+
+Status
+~~~~~~
+
+The first run reached global routing. The figures are at the slow corner unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock tree, before repair
+     - registers at about 265 to 300 ps, clock gates at about 146 ps, bank 7 at 311 ps; setup WNS
+       -138.5 ps, hold WNS -40.3 ps (fast)
+   * - clock tree, after repair
+     - setup WNS -30.9 ps, TNS -2.6 ns; hold WNS +16.1 ps; 5,449 hold buffers; 13,142 um2, 63%
+   * - global route
+     - no overflow; 658,083 um of wire; setup WNS -135.0 ps and hold WNS -36.4 ps before repair,
+       setup WNS -113.7 ps, TNS -46.2 ns after setup repair
+
+On global routes the gated branches came out up to 100 ps later than the ungated registers, which
+the tree had balanced on placement estimates: the reset and port paths, timed from the registers'
+mean arrival, lose that much, and scan shift paths between the two kinds of branch need hold
+buffers. Detailed routing waits for a tree that holds its balance on global routes.
+
 Tile abstract
 -------------
 
@@ -502,6 +607,7 @@ cluster's own logic has 2.1 ps of slack, into the BIST sequencer.
 What is not done yet
 --------------------
 
-Clock tree, routing and the cluster's IR-drop run are not part of this flow yet. The long scan
+The tile's clock tree and routing stages do not close timing yet (see Tile clock tree and
+routing), and the cluster's clock tree, routing and IR-drop run are not part of this flow yet. The long scan
 wires to tiles 3 and 7 need repeaters, and ``scan_en``, which reaches about 7,200 scan flops and
 the eight tiles, needs a buffer tree of its own rather than repair's chains.

@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 # The platform lists DFFHQx4 for every flop, and it has no scan twin, so synthesis may not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-check FORCE
 FORCE:
 
 # Content stamps
@@ -58,7 +58,7 @@ STAGE_STAMPS = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_chain.tcl $(wildcar
 TILE_SOURCES = $(if $(wildcard designs/tile.json),designs/tile.json $(shell python3 $(FLOW_SCRIPTS)/design_files.py designs/tile.json),$(wildcard rtl/*.sv))
 
 build/tile/stamp/synth: FORCE
-	$(call content_stamp,$(TILE_SOURCES) flow/tile/config.mk flow/flow.mk constraints/tile_func.sdc constraints/tile_ports.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
+	$(call content_stamp,$(TILE_SOURCES) flow/tile/config.mk constraints/tile_func.sdc constraints/tile_ports.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
 
 build/tile/1_synth.v: build/tile/stamp/synth
 	$(call synth_recipe,tile)
@@ -126,6 +126,55 @@ tile-floorplan: build/tile/2_floorplan.odb
 tile-gpl: build/tile/3_2_scan_stitch.odb
 tile-place: build/tile/3_place.odb
 
+# Tile clock tree and routing
+# The settings are in flow/tile/route.mk, outside the level's ORFS configuration, and each stage's
+# stamp holds only its own. $(1) is the script, $(2) the input database, $(3) the settings.
+include flow/tile/route.mk
+
+ROUTE_STAMPS = $(STAGE_STAMPS) build/tile/vars.tcl
+
+define route_recipe
+	@echo "== tile: $(1)"
+	rm -f $@.partial
+	$(3) FLOW_VARS=build/tile/vars.tcl STAGE_INPUT=$(2) STAGE_OUTPUT=$@.partial \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$(1).tcl 2>&1 | tee $(basename $@).log
+	@test -s $@.partial
+	mv $@.partial $@
+endef
+
+build/tile/stamp/4_cts: build/tile/3_place.odb build/tile/vars.tcl FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) $(FLOW_SCRIPTS)/cts.tcl build/tile/3_place.odb,$(CTS_SETTINGS))
+
+build/tile/stamp/5_1_global_route: build/tile/4_cts.odb build/tile/vars.tcl FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) $(FLOW_SCRIPTS)/global_route.tcl build/tile/4_cts.odb,$(GRT_SETTINGS))
+
+build/tile/stamp/5_2_detail_route: build/tile/5_1_global_route.odb build/tile/vars.tcl FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) $(FLOW_SCRIPTS)/detail_route.tcl build/tile/5_1_global_route.odb,$(DRT_SETTINGS))
+
+build/tile/stamp/6_final: build/tile/5_route.odb build/tile/vars.tcl FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) $(FLOW_SCRIPTS)/final.tcl build/tile/5_route.odb,)
+
+build/tile/4_cts.odb: build/tile/stamp/4_cts
+	$(call route_recipe,cts,build/tile/3_place.odb,$(CTS_SETTINGS))
+
+build/tile/5_1_global_route.odb: build/tile/stamp/5_1_global_route
+	$(call route_recipe,global_route,build/tile/4_cts.odb,$(GRT_SETTINGS))
+
+build/tile/5_2_detail_route.odb: build/tile/stamp/5_2_detail_route
+	$(call route_recipe,detail_route,build/tile/5_1_global_route.odb,$(DRT_SETTINGS))
+
+build/tile/5_route.odb: build/tile/5_2_detail_route.odb
+	cp $< $@
+
+# The final stage also writes the DEF, the netlist and the GDS, which it streams with KLayout.
+build/tile/6_final.odb build/tile/6_final.def build/tile/6_final.v build/tile/6_final.gds &: build/tile/stamp/6_final
+	$(call route_recipe,final,build/tile/5_route.odb,)
+	@test -s build/tile/6_final.gds
+
+tile-cts: build/tile/4_cts.odb
+tile-route: build/tile/5_route.odb
+tile-final: build/tile/6_final.odb build/tile/6_final.gds build/tile/6_final.v build/tile/6_final.def
+
 # Tile abstract
 # The abstract is written from the newer of the placed tile and its floorplan. Each corner's view is
 # written in a session of its own, and the LEF with the slow one. Sign-off also times a typical corner.
@@ -159,7 +208,7 @@ tile-abstract: $(TILE_ABSTRACT_VIEWS)
 CLUSTER_SOURCES = $(if $(wildcard designs/cluster.json),designs/cluster.json $(shell python3 $(FLOW_SCRIPTS)/design_files.py designs/cluster.json),$(wildcard rtl/*.sv))
 
 build/cluster/stamp/synth: FORCE
-	$(call content_stamp,$(CLUSTER_SOURCES) flow/cluster/config.mk flow/flow.mk constraints/cluster_func.sdc constraints/cluster_ports.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
+	$(call content_stamp,$(CLUSTER_SOURCES) flow/cluster/config.mk constraints/cluster_func.sdc constraints/cluster_ports.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
 
 # Yosys writes the tile black box with its default parameter as an override, which OpenSTA cannot
 # read. The override is dropped, because the cluster instantiates the tile with its defaults.

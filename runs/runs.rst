@@ -61,5 +61,16 @@ tiles.
      - 173,393
      - *Cluster placement 1 and 2*
 
+   * - tile route 1
+     - this record's commit
+     - global route (stopped)
+     - -113.7
+     - -46,200
+     - -79.5
+     - 0
+     - n/a
+     - 13,142
+     - *Tile route 1*
+
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

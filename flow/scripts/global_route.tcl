@@ -1,0 +1,73 @@
+# Global routing
+
+# The SDC measures the port budgets from the registers' mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+set_propagated_clock [all_clocks]
+
+# Routing layers and capacity
+# Set here rather than for the placer, which would read the reserve as cell inflation.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Clock nets without non-default rules
+# The tree builder gives each tree's upper nets a double-spacing rule. Global routing counted about
+# 200 tracks of use for five such nets in one gcell, in columns tens of microns long, so the rules are
+# taken off and the clock nets route as signals on M4 to M6.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets nets"
+
+# Route
+set report_dir [file dirname $::env(STAGE_OUTPUT)]
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Timing on global routes
+estimate_parasitics -global_routing
+puts "Timing on global routes"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on global routes
+# Repair moves cells, so their nets are routed again incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+
+# Antennas
+# The platform's technology LEF has no antenna rules, so both commands are expected to find nothing.
+repair_antennas -iterations 5
+check_antennas
+
+# Report
+estimate_parasitics -global_routing
+puts "Timing after repair on global routes"
+report_clock_skew
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_guides $report_dir/5_1_route.guide
+write_db $::env(STAGE_OUTPUT)

@@ -53,7 +53,8 @@ constraints by mode for both levels; the flow through detailed placement at
 both levels; the project's own checks for SLVT share, utilization, four-state
 reset and scan shift.
 
-Open: clock tree synthesis, routing, GDS and the hand-off views; the full
+Open: the tile's clock tree (built once, 190 ps of skew, see run *tile route
+1*), routing, GDS and the hand-off views; the full
 `signoff` run at both levels; flat timing across both levels; IR drop with the
 bump map; coverage (from RTL freeze); tile utilization below 56% before the
 tree; BIST on the final netlist. `signoff/pending` lists each row.
