@@ -62,7 +62,7 @@ tiles.
      - *Cluster placement 1 and 2*
 
    * - tile route 1
-     - this record's commit
+     - a1c6e4e
      - global route (stopped)
      - -113.7
      - -46,200
