@@ -2,8 +2,9 @@ Tile route 1: clock tree and global route, stopped before detailed routing
 =========================================================================
 
 Run ``make tile-cts`` and the global-route stage on the placed tile of run
-*tile placement 2* (four threads, scripts of commit a1c6e4e). The run was stopped after repair on global routes, because timing was
-not nearly met, and no routed database was written.
+*tile placement 2* (four threads, scripts of commit a1c6e4e). The run was
+stopped after repair on global routes, because timing was not nearly met,
+and no routed database was written.
 
 The clock tree takes the eight bank clock pins off before it is built and
 gives each bank its own buffer afterwards. Repair after the tree met hold with
