@@ -16,7 +16,8 @@ register block red, switch green, mesh port orange), drawn by
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed with scan chains stitched. CI (`bash .ci/run`) passed all eleven steps
-on commit f3f43ac, from an empty build folder, in 21 minutes. The testbench passes all eleven runs on the
+from an empty build folder on commits f3f43ac (21 minutes) and e74035d
+(31 minutes, beside other runs). The testbench passes all eleven runs on the
 RTL and meets every throughput and latency target. Clock trees, routing, GDS,
 the full `signoff` run, IR drop and gate-level BIST have not been run, and
 every check that needs them is listed in `signoff/pending`.
@@ -74,9 +75,9 @@ Known weaknesses:
   and 6.
 - The tile is 1.7 times its planned cell count, mostly in the vector register
   file's five read and three write ports (*First synthesis* record).
-- CI takes about 21 minutes, just over its 20-minute aim: the tile's
-  placement (about 20 minutes) runs beside the benches and the mutant check
-  (about 11 minutes).
+- CI takes 21 to 31 minutes, over its 20-minute aim: the tile's placement
+  (20 to 22 minutes) runs beside the benches and the mutant check (about
+  11 minutes).
 
 ## Documents
 
