@@ -5,7 +5,7 @@ CORES ?= 8
 SIGNOFF ?= signoff
 
 # Targets
-.PHONY: handoff floorplan-check all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster clean
+.PHONY: handoff floorplan-check all model cases bench bench-tile bench-cluster mutants early ci signoff signoff-tile signoff-cluster signoff-checks clean
 
 all: tile-place cluster-place
 
@@ -38,14 +38,25 @@ early: build/tile/3_place.odb build/cluster/1_synth.v
 ci:
 	bash .ci/checks.sh
 
-# Full sign-off of both levels, tile first
-signoff: signoff-tile signoff-cluster
+# Full sign-off of both levels, tile first, then the project's own checks on the final databases
+signoff: signoff-tile signoff-cluster signoff-checks
 
 signoff-tile: build/tile/6_final.gds
 	$(SIGNOFF) run signoff/tile.toml -j $(CORES)
 
 signoff-cluster: build/cluster/6_final.gds
 	$(SIGNOFF) run signoff/cluster.toml -j $(CORES)
+
+signoff-checks: signoff-tile signoff-cluster
+	$(MAKE) check-four-state
+	$(MAKE) check-vt CHECK_DB=build/tile/6_final.odb
+	$(MAKE) check-vt CHECK_DB=build/cluster/6_final.odb
+	$(MAKE) check-utilization CHECK_LEVEL=tile CHECK_DB=build/tile/6_final.odb
+	$(MAKE) check-scan CHECK_LEVEL=tile CHECK_DB=build/tile/6_final.odb
+	$(MAKE) check-scan CHECK_LEVEL=cluster CHECK_DB=build/cluster/6_final.odb
+	$(MAKE) check-flat-timing
+	$(MAKE) check-ir-sum
+	$(MAKE) check-gate-bist
 
 # Hand-off views
 # The cluster has no routing stages yet, so its final views have no rule and this target fails.

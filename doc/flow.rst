@@ -555,20 +555,33 @@ detailed placer covers a tile's height. ``optimize_mirroring`` is not run, becau
 cut rows. The last stage reports the timing at the slow corner twice: with ``scan_en`` released,
 as in every stage, and with ``scan_en`` held at 0, which shows the functional paths alone.
 
-Clock tree plan
-~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-The clock tree is not built yet. The plan for it is:
+``flow/scripts/cluster_cts.tcl`` builds ``clk`` as a trunk that the script places itself, with the
+tree builder used only below the trunk's taps. The builder's own tree had clocked the eight tile
+pins over a spread of 134 ps (run *cluster route 1*).
 
-* ``clk`` enters at the spine's centre line on the west edge and runs east without taps, on M6
-  with a non-default rule, to a root buffer at the middle of the spine above the switch.
-* From the root an H-tree of equal branches reaches the eight tile clock pins, each at the middle
-  of its tile's spine edge, and the switch's registers. The tile branches are balanced to each
-  other within 20 ps, and the tile insertion budget is about 200 ps at the slow corner.
-* The spine registers on tile links and the mesh port registers are built to the latency of the
-  tile's port registers, which the tile's view gives, so the links see little skew.
-* ``cfg_clk`` gets its own tree from its pin to the register block at the west end, built to the
-  ``clk`` latency at the registers where the two domains meet.
+* The trunk starts with a BUFx16f beside the west pin and runs along the spine's centre line to a
+  feed buffer at the west branch point (x 124.6 um) and on to the middle of the spine (x 250 um).
+  From there an H-tree of BUFx16f reaches one buffer for each tile column, half-way between the
+  column's two facing clock pins (x 61.9, 187.3, 312.7 and 438.0 um). Every tile pin sees the same
+  wire and the same five buffers.
+* A second buffer at the middle feeds one tap for each placement region (register block, switch,
+  mesh port), placed at the mean x of the region's clock pins, so that the H-tree's branches carry
+  the tile pins alone. ``clock_tree_synthesis -clk_nets`` builds the tree below each tap and below
+  every clock gate, and leaves the trunk alone.
+* The gated rows are balanced as in the tile. In each region, the ungated registers' trees are then
+  delayed to the mean arrival of the gated registers, which come a gate and its tree later.
+* Each tap is delayed by a chain of BUFx4f to the tiles' register arrival: the mean tile pin
+  arrival plus the view's clock-tree path to the tile's latest register (262.5 ps at the slow
+  corner). A spine register then sees a tile register at nearly the same time.
+* ``cfg_clk`` gets one tap at the mean place of its 95 registers, the builder's tree below it, and
+  a delay chain ahead of the tap to the same arrival as ``clk``. The two clocks' rising edges are
+  aligned at the ports, and the paths between them are timed.
+
+The SDC is then read again with the tree built, so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired.
 
 Checking the cluster floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 # The platform lists DFFHQx4 for every flop, and it has no scan twin, so synthesis may not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-check FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
 FORCE:
 
 # Content stamps
@@ -155,8 +155,8 @@ build/$(1)/stamp/5_1_global_route: build/$(1)/4_cts.odb FORCE
 build/$(1)/stamp/5_2_detail_route: build/$(1)/5_1_global_route.odb FORCE
 	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/detail_route.tcl build/$(1)/5_1_global_route.odb,$$($(1)_DRT_SETTINGS))
 
-build/$(1)/stamp/6_final: build/$(1)/5_route.odb FORCE
-	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/final.tcl build/$(1)/5_route.odb,)
+build/$(1)/stamp/6_final: build/$(1)/5_route.odb $$($(1)_FINAL_INPUTS) FORCE
+	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/final.tcl build/$(1)/5_route.odb $$($(1)_FINAL_INPUTS),$$($(1)_FINAL_SETTINGS))
 
 build/$(1)/4_cts.odb: build/$(1)/stamp/4_cts
 	$$(call route_recipe,$(1),$(2),build/$(1)/3_place.odb,$$($(1)_CTS_SETTINGS))
@@ -180,7 +180,7 @@ build/$(1)/5_3_eco.odb: build/$(1)/stamp/5_3_eco
 
 # The final stage also writes the DEF, the netlist, the SPEF and the GDS, which it streams with KLayout.
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/6_final.gds &: build/$(1)/stamp/6_final
-	$$(call route_recipe,$(1),final,build/$(1)/5_route.odb,)
+	$$(call route_recipe,$(1),final,build/$(1)/5_route.odb,$$($(1)_FINAL_SETTINGS))
 	@test -s build/$(1)/6_final.gds
 
 $(1)-cts: build/$(1)/4_cts.odb
@@ -191,7 +191,7 @@ $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v b
 endef
 
 $(eval $(call route_stages,tile,cts,))
-$(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS)))
+$(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS) $(FLOW_SCRIPTS)/cluster_trunk.tcl))
 
 # Routed tile picture
 # M2 to M5 are drawn, without the M6 straps and the cells' own layers, so that the routes show.
@@ -204,30 +204,33 @@ build/tile/tile_routed.png: build/tile/6_final.gds $(FLOW_SCRIPTS)/tile_image.py
 
 tile-image: build/tile/tile_routed.png
 
+# Block abstracts
+# Each corner's view is written in a session of its own, and the LEF with the slow one. $(1) is the
+# level, $(2) the corner, $(3) the source database, $(4) more settings.
+define abstract_session
+	FLOW_VARS=build/$(1)/vars.tcl ABSTRACT_SOURCE=$(3) ABSTRACT_CORNER=$(2) \
+	  ABSTRACT_SDC=build/$(1)_abstract/$(1)_$(2).sdc ABSTRACT_LIB=build/$(1)_abstract/$(1)_$(2).lib $(4) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee build/$(1)_abstract/$(1)_$(2).log
+	@test -s build/$(1)_abstract/$(1)_$(2).lib
+endef
+
 # Tile abstract
-# The abstract is written from the newest of the final, clock-tree, placed and floorplan databases. Each corner's view is
-# written in a session of its own, and the LEF with the slow one. Sign-off also times a typical corner.
+# The abstract is written from the newest of the final, clock-tree, placed and floorplan databases.
+# Sign-off also times a typical corner.
 TILE_ABSTRACT_SOURCE = $(firstword $(shell ls -t build/tile/6_final.odb build/tile/4_cts.odb build/tile/3_place.odb build/tile/2_floorplan.odb 2>/dev/null))
 TILE_ABSTRACT_VIEWS = build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib build/tile/tile_typical.lib
 
-define abstract_session
-	FLOW_VARS=build/tile/vars.tcl ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$(1) \
-	  ABSTRACT_SDC=build/tile_abstract/tile_$(1).sdc ABSTRACT_LIB=build/tile_abstract/tile_$(1).lib $(2) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/tile_abstract.tcl 2>&1 | tee build/tile_abstract/tile_$(1).log
-	@test -s build/tile_abstract/tile_$(1).lib
-endef
-
 build/tile_abstract/stamp: FORCE
 	@test -n "$(TILE_ABSTRACT_SOURCE)" -a -f build/tile/vars.tcl || { echo "tile-abstract: no tile database, run make tile-floorplan first" >&2; exit 1; }
-	$(call content_stamp,$(TILE_ABSTRACT_SOURCE) build/tile/vars.tcl $(FLOW_SCRIPTS)/tile_abstract.tcl constraints/tile_func.sdc constraints/tile_ports.sdc,$(TILE_ABSTRACT_SOURCE))
+	$(call content_stamp,$(TILE_ABSTRACT_SOURCE) build/tile/vars.tcl $(FLOW_SCRIPTS)/abstract.tcl constraints/tile_func.sdc constraints/tile_ports.sdc,$(TILE_ABSTRACT_SOURCE))
 
 $(TILE_ABSTRACT_VIEWS) &: build/tile_abstract/stamp
 	@echo "== tile abstract from $(TILE_ABSTRACT_SOURCE)"
 	rm -f build/tile_abstract/tile.lef build/tile_abstract/tile_*.lib
-	$(call abstract_session,slow,ABSTRACT_LEF=build/tile_abstract/tile.lef)
+	$(call abstract_session,tile,slow,$(TILE_ABSTRACT_SOURCE),ABSTRACT_LEF=build/tile_abstract/tile.lef)
 	@test -s build/tile_abstract/tile.lef
-	$(call abstract_session,fast,)
-	$(call abstract_session,typical,)
+	$(call abstract_session,tile,fast,$(TILE_ABSTRACT_SOURCE),)
+	$(call abstract_session,tile,typical,$(TILE_ABSTRACT_SOURCE),)
 	cp build/tile_abstract/tile.lef build/tile_abstract/tile_*.lib build/tile/
 	echo $(TILE_ABSTRACT_SOURCE) > build/tile_abstract/source
 
@@ -322,9 +325,31 @@ build/cluster/cluster_placed.png: build/cluster/3_place.odb $(FLOW_SCRIPTS)/clus
 	@test -s $@
 
 cluster-floorplan: build/cluster/2_floorplan.odb build/cluster/bump_map.csv
+
+# Feed points for sign-off's IR check
+# The committed copy is read by the cluster's sign-off configuration, which must not depend on build/.
+cluster-power-sources: build/cluster/power_sources.toml
+	cp $< signoff/cluster.power.toml
 cluster-gpl: build/cluster/3_2_scan_stitch.odb
 cluster-place: build/cluster/3_place.odb build/cluster/bump_map.csv build/cluster/cluster_placed.png
 
 # Floorplan and scan check of the placed cluster
 cluster-check: build/cluster/3_place.odb
 	CHECK_LEVEL=cluster FLOW_VARS=build/cluster/vars.tcl CHECK_DB=$< $(OPENROAD) -exit -no_init tools/check_floorplan.tcl
+
+# Cluster hand-off views
+# Written from the final database in the same way as the tile's, slow and fast only.
+CLUSTER_ABSTRACT_VIEWS = build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_fast.lib
+
+build/cluster_abstract/stamp: build/cluster/6_final.odb build/cluster/6_final.spef FORCE
+	$(call content_stamp,build/cluster/6_final.odb build/cluster/6_final.spef build/cluster/vars.tcl $(FLOW_SCRIPTS)/abstract.tcl constraints/cluster_func.sdc constraints/cluster_ports.sdc,)
+
+$(CLUSTER_ABSTRACT_VIEWS) &: build/cluster_abstract/stamp
+	@echo "== cluster abstract"
+	rm -f build/cluster_abstract/cluster.lef build/cluster_abstract/cluster_*.lib
+	$(call abstract_session,cluster,slow,build/cluster/6_final.odb,ABSTRACT_LEF=build/cluster_abstract/cluster.lef)
+	@test -s build/cluster_abstract/cluster.lef
+	$(call abstract_session,cluster,fast,build/cluster/6_final.odb,)
+	cp build/cluster_abstract/cluster.lef build/cluster_abstract/cluster_*.lib build/cluster/
+
+cluster-abstract: $(CLUSTER_ABSTRACT_VIEWS)

@@ -1,5 +1,5 @@
 # Cluster top level
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster.power.toml"]
 design = "designs/cluster.json"
 patience = 8
 

@@ -22,6 +22,8 @@ export REGISTER_INSTANCES = u_axi_regs u_control_regs u_bist_sequencer
 export SWITCH_INSTANCES = u_switch
 export MESH_PORT_INSTANCES = u_mesh_port
 export REGION_UTILIZATION = 0.45
+# The mesh port's inputs took enough hold buffers to overfill a region at 45%.
+export MESH_PORT_UTILIZATION = 0.25
 
 # Pins
 # West edge pins stay off M6, where the spine's straps reach the die edge.

@@ -174,8 +174,9 @@ if {$middle - $half <= $register_east} {
 region switch [expr {$middle - $half}] $spine_bottom [expr {$middle + $half}] $spine_top [llength $insts]
 
 # Mesh port at the north end of the mesh channel
+# Its region is sized on a utilization of its own, because the hold buffers on its inputs join it.
 lassign [cell_area $::env(MESH_PORT_INSTANCES)] area insts
-set mesh_dy [dbu [expr {$area / $utilization / [um [expr {$mesh_east - $mesh_west}]]}]]
+set mesh_dy [dbu [expr {$area / $::env(MESH_PORT_UTILIZATION) / [um [expr {$mesh_east - $mesh_west}]]}]]
 region mesh_port $mesh_west [expr {[dbu $height] - $mesh_dy}] $mesh_east [dbu $height] [llength $insts]
 
 # Report the free area

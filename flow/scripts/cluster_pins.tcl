@@ -64,10 +64,11 @@ foreach bus {axi_awaddr axi_wdata axi_araddr axi_rdata} {
 }
 
 # Clock at the middle of the spine
-# Its trunk runs east along the spine's centre line to the switch.
+# Its trunk runs east along the spine's centre line. The pin is one minimum width wide, because the
+# kit's deck flags a short pin whose width is an even multiple of the minimum.
 set pin_layer [lindex $::env(PIN_HOR_LAYERS) 0]
 place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {($spine_bottom + $spine_top) / 2}]] \
-  -pin_size {0.384 0.048} -force_to_die_boundary
+  -pin_size {0.384 0.024} -force_to_die_boundary
 
 # Mesh pins above the channel between tiles 5 and 6
 # Inputs take the west half of the channel and outputs the east half, each bus in bit order.

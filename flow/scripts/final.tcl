@@ -54,8 +54,13 @@ report_cell_usage
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
   --output $base.lyt --lef-files {*}$lefs --reference-dir [file dirname $base]
+# A level that places hardened blocks names their GDS in BLOCK_GDS.
+set gds_files $::env(GDS_FILES)
+if {[info exists ::env(BLOCK_GDS)]} {
+  lappend gds_files {*}$::env(BLOCK_GDS)
+}
 puts "Streaming $base.gds"
 exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$base.def \
-  -rd in_files=$::env(GDS_FILES) -rd seal_file= -rd out_file=$base.tmp.gds \
+  -rd in_files=$gds_files -rd seal_file= -rd out_file=$base.tmp.gds \
   -rd tech_file=$base.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 file rename -force $base.tmp.gds $base.gds

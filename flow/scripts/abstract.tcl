@@ -1,9 +1,10 @@
-# Tile abstract
+# Block abstract
 
 source $::env(FLOW_VARS)
+set design $::env(DESIGN_NAME)
 set corner $::env(ABSTRACT_CORNER)
 set source_db $::env(ABSTRACT_SOURCE)
-puts "tile abstract: $corner corner from $source_db"
+puts "$design abstract: $corner corner from $source_db"
 
 # Read one corner only
 # With several corners loaded, the fast view takes the slow corner's clock-to-output and hides hold
@@ -41,12 +42,12 @@ close $handle
 read_sdc $sdc_copy
 
 # Time shift paths too
-# The flow releases scan_en in every stage, and the view follows it, so that the cluster sees the scan ports' arcs.
+# The flow releases scan_en in every stage, and the view follows it, so that the level above sees the scan ports' arcs.
 unset_case_analysis [get_ports scan_en]
 
 # Parasitics
-# A routed tile is timed on its extracted SPEF, and one with a clock tree on estimated wires, both
-# with the tree propagated. A placed tile has ideal clocks.
+# A routed block is timed on its extracted SPEF, and one with a clock tree on estimated wires, both
+# with the tree propagated. A placed block has ideal clocks.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file rootname $source_db].spef
 set unplaced 0
@@ -56,33 +57,33 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[file exists $spef] && [file mtime $spef] >= [file mtime $source_db]} {
-  puts "tile abstract: routed tile, parasitics from $spef"
+  puts "$design abstract: routed, parasitics from $spef"
   set ::clock_tree_built 1
   read_sdc $sdc_copy
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
   read_spef $spef
 } elseif {$unplaced == 0 && [llength [get_nets -quiet clknet_*]] > 0} {
-  puts "tile abstract: tile with its clock tree, wires estimated from placement"
+  puts "$design abstract: with its clock tree, wires estimated from placement"
   set ::clock_tree_built 1
   read_sdc $sdc_copy
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } elseif {$unplaced == 0} {
-  puts "tile abstract: placed tile, wires estimated from placement"
+  puts "$design abstract: placed, wires estimated from placement"
   estimate_parasitics -placement
 } else {
-  puts "tile abstract: $unplaced cells unplaced, ideal wires"
+  puts "$design abstract: $unplaced cells unplaced, ideal wires"
 }
 
 # Timing view
-write_timing_model -library_name tile_$corner -cell_name tile $::env(ABSTRACT_LIB)
-puts "tile abstract: wrote $::env(ABSTRACT_LIB)"
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(ABSTRACT_LIB)
+puts "$design abstract: wrote $::env(ABSTRACT_LIB)"
 
 # Physical view
-# Every layer that the tile routes on is covered, because the database may not be routed yet.
+# Every layer that the block routes on is covered, because the database may not be routed yet.
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
-  puts "tile abstract: wrote $::env(ABSTRACT_LEF)"
+  puts "$design abstract: wrote $::env(ABSTRACT_LEF)"
 }
