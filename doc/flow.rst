@@ -342,6 +342,14 @@ stage ends by routing every net afresh with the same options.
 The platform's technology LEF has no antenna rules, so ``repair_antennas`` and ``check_antennas``
 find nothing, and sign-off does not judge antennas on ASAP7 either.
 
+After detailed routing, ``flow/scripts/pin_shape.tcl`` narrows the pins in ``NARROW_PINS`` to
+one minimum width about their centre, and writes ``5_route.odb``. The tile's ``clk`` pin is placed
+0.048 um wide on M5, twice the minimum. A pin that wide is wide metal to the router, so the
+cluster's router found no access point on it through the abstract's obstructions (DRT-0073), and
+the kit's deck flags a short M5 shape whose width is an even multiple of the minimum (M5.W.3). The
+tile's wire lands on the pin's centre track, so the narrowed pin still meets it. The pin script
+places the pin at 0.048 um, so a full rebuild takes the same step.
+
 The final stage writes the database and the DEF before extraction, which drops the router's
 patches. It extracts with the platform's rules, writes ``6_final.spef`` and reads it once for each
 corner. KLayout then streams the DEF with the platform's layer map and the cells' GDS, keeping the

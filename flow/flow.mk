@@ -167,8 +167,12 @@ build/$(1)/5_1_global_route.odb: build/$(1)/stamp/5_1_global_route
 build/$(1)/5_2_detail_route.odb: build/$(1)/stamp/5_2_detail_route
 	$$(call route_recipe,$(1),detail_route,build/$(1)/5_1_global_route.odb,$$($(1)_DRT_SETTINGS))
 
-build/$(1)/5_route.odb: build/$(1)/5_2_detail_route.odb
-	cp $$< $$@
+# Pins that the level above or the deck needs narrower are narrowed on the routed database.
+build/$(1)/stamp/5_4_pins: build/$(1)/5_2_detail_route.odb FORCE
+	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/pin_shape.tcl build/$(1)/5_2_detail_route.odb,$$($(1)_PIN_SETTINGS))
+
+build/$(1)/5_route.odb: build/$(1)/stamp/5_4_pins
+	$$(call route_recipe,$(1),pin_shape,build/$(1)/5_2_detail_route.odb,$$($(1)_PIN_SETTINGS))
 
 # The ECO stage repairs the routed database on its extracted wires and routes the changes. It is
 # run by hand for now, and the final stage still reads the detailed route.

@@ -16,16 +16,36 @@ module fakeram_256x64 (
     logic [63:0] fault_mask;
 
     // Find whether this instance carries the planted fault
+    // The target's dot-separated names must appear in the path in order. A flattened netlist keeps
+    // the names but may join them with '/' or prefix them (u_tile5.u_u_local_store.bank[2]), so
+    // each name is searched for on its own after the previous one.
+    function automatic int find_from(string path, string name, int from);
+        for (int start = from; start + name.len() <= path.len(); start++) begin
+            if (path.substr(start, start + name.len() - 1) == name) begin
+                return start + name.len();
+            end
+        end
+        return -1;
+    endfunction
+
     function automatic bit path_contains(string path, string target);
+        int position = 0;
+        int name_start = 0;
         if (target.len() == 0) begin
             return 1'b0;
         end
-        for (int start = 0; start + target.len() <= path.len(); start++) begin
-            if (path.substr(start, start + target.len() - 1) == target) begin
-                return 1'b1;
+        for (int index = 0; index <= target.len(); index++) begin
+            if (index == target.len() || target[index] == ".") begin
+                if (index > name_start) begin
+                    position = find_from(path, target.substr(name_start, index - 1), position);
+                    if (position < 0) begin
+                        return 1'b0;
+                    end
+                end
+                name_start = index + 1;
             end
         end
-        return 1'b0;
+        return 1'b1;
     endfunction
 
     // Read the fault plusargs

@@ -7,8 +7,10 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Floorplan
 # Width and height are multiples of the 50 um bump pitch, and the spine between the tile rows takes the slack.
+# At a height of 400 um the spine was 29.6 um tall, and global routing overflowed along the switch's
+# crossbar, so the height is 450 um and the spine 79.6 um.
 export CLUSTER_WIDTH = 500
-export CLUSTER_HEIGHT = 400
+export CLUSTER_HEIGHT = 450
 export TILE_MASTER = tile
 export TILE_CHANNEL = 12
 export TILE_HALO = 0.54

@@ -20,7 +20,8 @@ CLUSTER_GRT_LAYER_ADJUSTMENT = M2 0.45 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 CLUSTER_GRT_CRITICAL_NETS = 30
 
 # Detailed route
-CLUSTER_DRT_END_ITERATION = 64
+# The tile's router spent 40 minutes after its eighth iteration on markers that it could not clear.
+CLUSTER_DRT_END_ITERATION = 30
 
 # ECO on the routed database
 # Repair may fill the core up to this share before it stops.
@@ -41,3 +42,7 @@ cluster_ECO_SETTINGS = ECO_HOLD_MARGIN='$(CLUSTER_HOLD_MARGIN)' ECO_MAX_UTILIZAT
 # The tiles' GDS is merged into the cluster's.
 cluster_FINAL_INPUTS = build/tile/6_final.gds
 cluster_FINAL_SETTINGS = BLOCK_GDS='build/tile/6_final.gds'
+
+# Pin shapes
+# The cluster's pins are placed at one minimum width already.
+cluster_PIN_SETTINGS = NARROW_PINS=''

@@ -35,6 +35,16 @@ TILE_DRT_END_ITERATION = 64
 # Repair may fill the core up to this share before it stops.
 TILE_ECO_MAX_UTILIZATION = 70
 
+# The routed tile's extracted wire capacitance is 1.23 times the placement estimate for the median net
+# and 1.26 times in total, so the nets that the ECO changes are estimated with 1.25 times the
+# platform's wire capacitance.
+TILE_ECO_WIRE_CAP_SCALE = 1.25
+
+# Six markers at bank pin rd_out[0] are left by every routing, because the pin lies 0.048 um from the
+# abutting bank's M4 obstruction where wide-metal spacing asks for 0.072 um. The ECO's router stops
+# earlier than the full route, since it cannot clear them either.
+TILE_ECO_DRT_END_ITERATION = 20
+
 # Settings of each stage, passed to its script and hashed into its stamp
 tile_CTS_SETTINGS = CTS_WIRE_LAYER='$(TILE_CTS_WIRE_LAYER)' CTS_BUF_LIST='$(TILE_CTS_BUF_LIST)' \
   CTS_ROOT_BUF='$(TILE_CTS_ROOT_BUF)' CTS_CLUSTER_SIZE='$(TILE_CTS_CLUSTER_SIZE)' \
@@ -45,4 +55,11 @@ tile_GRT_SETTINGS = GRT_LAYER_ADJUSTMENT='$(TILE_GRT_LAYER_ADJUSTMENT)' GRT_HOLD
   GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)'
 tile_DRT_SETTINGS = DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)'
 tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_HOLD_MARGIN)' ECO_MAX_UTILIZATION='$(TILE_ECO_MAX_UTILIZATION)' \
-  DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)'
+  ECO_WIRE_CAP_SCALE='$(TILE_ECO_WIRE_CAP_SCALE)' GRT_LAYER_ADJUSTMENT='$(TILE_GRT_LAYER_ADJUSTMENT)' \
+  GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)' DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)' \
+  ECO_DRT_END_ITERATION='$(TILE_ECO_DRT_END_ITERATION)'
+
+# Pin shapes
+# The clock pin is placed two minimum widths wide, which leaves the cluster's router no access point
+# (DRT-0073) and breaks the deck's M5.W.3, so it is narrowed after routing.
+tile_PIN_SETTINGS = NARROW_PINS='clk'

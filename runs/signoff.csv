@@ -1,0 +1,24 @@
+name,figure,value
+tile,bench_bist_macros_passed,64
+tile,bench_flits_per_cycle,1
+tile,bench_load_to_use_cycles,4
+tile,bench_macs_per_cycle,16
+tile,bench_mesh_in_flits_per_cycle,1
+tile,bench_mesh_out_flits_per_cycle,1
+tile,bench_mixed_flits_per_cycle,1
+tile,bench_switch_latency_cycles,5
+tile,bench_tile_stream_flits_per_cycle,1
+tile,bench_window_end_ns,10675.5
+tile,bench_window_start_ns,9856.77
+tile,cell_area_um2,7205.71
+tile,core_area_um2,20942.7
+tile,die_area_um2,21003.9
+tile,excepted_endpoints,0
+tile,exceptions,2
+tile,hold_slack_ns,-0.0022
+tile,period_ns,1.06666
+tile,power_mw,39.9915
+tile,setup_slack_ns,-0.085308
+tile,synth_cells,45744
+tile,timed_endpoints,28400
+tile,wire_length_um,546456
