@@ -195,7 +195,8 @@ The outline comes from the first synthesis after the scan swap.
      - about 20,900 um2
 
 The height is held at 185.22 um (686 rows), which leaves a band of about 17 um under the bank
-stack and lets two tile rows and a 30 um spine fit a 400 um cluster. The width then follows from the
+stack and lets two tile rows and a 30 um spine fit a 400 um cluster (the cluster has since grown to
+450 um for its spine's routing). The width then follows from the
 area: 20,900 um2 / 184.68 um of core height gives 113.4 um (2,100 sites), and four tiles with three
 12 um channels take 490 um of a 500 um cluster. The core is inset by one row at the south and north
 edges, so that the outer rails are whole.
@@ -410,7 +411,7 @@ tile's chains are stitched. Cluster timing on such a view is an estimate.
 Cluster floorplan
 -----------------
 
-The cluster is 500 x 400 um, both multiples of the 50 um bump pitch. Tiles 0 to 3 form the south
+The cluster is 500 x 450 um, both multiples of the 50 um bump pitch. Tiles 0 to 3 form the south
 row and tiles 4 to 7 the north row, west to east, each row flush with its die edge. Every tile's
 signal pins face the spine. The tile has its pins on its south edge, so the floorplan places the
 south row MX and the north row R0. It reads the pin edge from the tile's LEF and would swap the two
@@ -428,12 +429,14 @@ orientations if the pins moved to the north edge.
    * - four tiles and three channels
      - 489.528 um of 500 um (west margin 5.232 um)
    * - two tile rows
-     - 370.44 um of 400 um
+     - 370.44 um of 450 um
    * - spine
-     - 29.56 um, of which 28.48 um of rows between the 0.54 um halos
+     - 79.56 um, of which 78.48 um of rows between the 0.54 um halos
 
 The spine's height is set by the wires that cross it rather than by its cells, and it must be at
-least 28 um (``SPINE_MIN_HEIGHT``). The floorplan stops with an error if the tile grows past that,
+least 28 um (``SPINE_MIN_HEIGHT``). At a height of 400 um the spine was 29.56 um, and global routing
+overflowed along the switch, where each input's head flit runs to all nine output multiplexers
+(run *cluster route 2*), so the height is the next multiple of the bump pitch. The floorplan stops with an error if the tile grows past that,
 or past the width.
 
 Rows remain in the spine and in the channel between tiles 5 and 6. The other channels and the east
@@ -449,7 +452,8 @@ Placement regions
 
 The top-level instances are found by name and confined to inclusive regions, which global placement
 honours. Each region is sized so that its synthesized cells fill 45% of it, which leaves room for
-the scan flops, repair and the clock tree.
+the scan flops, repair and the clock tree. The mesh port's region is sized at 25%, because the hold
+buffers on its inputs join it and overfilled it at 45% (DPL-0016, run *cluster route 2*).
 
 .. list-table::
    :header-rows: 1
@@ -459,13 +463,13 @@ the scan flops, repair and the clock tree.
      - Box (um)
    * - ``registers``
      - ``u_axi_regs``, ``u_control_regs``, ``u_bist_sequencer``
-     - x 0 to 123.5, the spine's rows, at the AXI pins
+     - x 0 to 44.8, the spine's rows, at the AXI pins
    * - ``switch``
      - ``u_switch``
-     - x 141.6 to 358.4, the spine's rows, centred on the cluster
+     - x 210.7 to 289.3, the spine's rows, centred on the cluster
    * - ``mesh_port``
      - ``u_mesh_port``
-     - x 244.5 to 255.4, y 389.6 to 400, the north end of the mesh channel
+     - x 244.5 to 255.4, y 431.2 to 450, the north end of the mesh channel
 
 ``u_tile_reset`` and the top-level cells are placed freely. The scan swap rebuilds every flop, so
 global placement fills the regions' groups again before it places.
@@ -534,12 +538,13 @@ Bump map
 
 ``tools/bump_map.tcl`` reads the grid and writes ``build/cluster/bump_map.csv`` and
 ``build/cluster/power_sources.toml``. The bumps are on a 50 um pitch over the whole outline,
-10 x 8 of them, with VDD at the south-west corner and the nets alternating in both directions. VSS
+10 x 9 of them, with VDD at the south-west corner and the nets alternating in both directions. VSS
 straps are centred on odd multiples of 2.5 um and VDD straps on multiples of 5 um, so every VDD pad
 of 16 um lands on three M9 straps of its own net and every VSS pad on four, two of them at the pad's
-edges. Each pad feeds the grid at three points along each of them, which gives 360 VDD and 480 VSS
-feed points. The keys in ``power_sources.toml`` belong in the ``[power]`` table of the cluster's
-sign-off configuration. The script fails if any pad lands on
+edges. Each pad feeds the grid at three points along each of them, which gives 405 VDD and 540 VSS
+feed points. ``make cluster-power-sources`` copies ``power_sources.toml`` to
+``signoff/cluster.power.toml``, which the cluster's sign-off configuration includes for its IR
+check. The script fails if any pad lands on
 fewer than two straps of its net.
 
 Scan

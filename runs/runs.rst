@@ -111,6 +111,46 @@ tiles.
      - n/a
      - n/a
      - *Cluster route 1*
+   * - tile route 2, final
+     - feabd56
+     - detailed route and final, extracted
+     - -85.3
+     - -41,100
+     - -2.2
+     - 0
+     - 6 router markers
+     - 12,894
+     - *Tile route 2*
+   * - tile DRC 1, sign-off
+     - fc9af6f
+     - final with the clk pin narrowed, full sign-off
+     - -85.3
+     - -42,430
+     - -2.2
+     - n/a
+     - 6 router markers; no deck class beyond stock in 46 of 228 windows
+     - 12,824
+     - *Tile DRC 1*
+   * - cluster route 2, clock tree
+     - 9928bce
+     - clock trunk and tree, repaired
+     - -83.1
+     - -581
+     - +9.7
+     - n/a
+     - n/a
+     - 173,974
+     - *Cluster route 2*
+   * - cluster route 2, global route
+     - fc9af6f
+     - global route (stopped in its 15th congestion iteration)
+     - n/a
+     - n/a
+     - n/a
+     - 13,062 gcells after 10 iterations
+     - n/a
+     - 173,974
+     - *Cluster route 2*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -18,15 +18,15 @@ both sides), drawn from its GDS by `make tile-image`.
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed with scan chains stitched. The tile is routed to GDS (run *tile route
-2*) with six router markers left and setup 85 ps short on its extracted
-wires; its first `signoff` run, without the simulations, passed placement,
-macros, grid, antenna, structure, equivalence, RTL match, crossings, corners,
-parasitics, clocks, SDC, constraints, exceptions and LVS, and failed slack and
-electrical (slew in the vector register file). The cluster has been placed on the tile's clock-tree views
-and its clock tree is not built yet. Every check still open is listed in
-`signoff/pending`. The testbench passes all eleven runs on the RTL, meets
-every throughput and latency target, and covers 99.8% of the lines and
-branches.
+2*, with its clock pin narrowed in run *tile DRC 1*), and its full `signoff`
+run passes every check except four: gate-level simulation (one fault-injection
+run, whose bank model has since been fixed), routing (six router markers at
+bank pins), slack (setup 85 ps short, hold 2 ps short) and electrical (slew in
+the vector register file). The cluster's own clock trunk balances the eight
+tile pins within 1.7 ps, but its first global route overflowed along the
+switch on a 29.6 um spine, so the cluster has been raised to 500 x 450 um and
+is being taken through routing again. Every check still open is listed in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -34,33 +34,35 @@ report, a review case or a failing test.
 
 ## Targets
 
-Figures are from the runs named, listed in `runs/runs.rst`. The bench,
-coverage and mutant figures are from `signoff run signoff/cluster.toml
---only lock,design,bench,coverage,mutants` and the same on
-`signoff/tile.toml`, at commit 83b9044. The tile's routed figures come from
-run *tile route 2* on the scripts of commit feabd56 and its sign-off run
-`build/signoff/tile.phys`.
+Figures are from the runs named, listed in `runs/runs.rst`. The tile's
+sign-off figures are from `signoff run signoff/tile.toml --record` on the
+tile of run *tile route 2* with the clock pin of run *tile DRC 1*, on the
+scripts of commit fc9af6f, before that commit's fix to the bank model
+(`runs/signoff.csv`). The cluster's clock figures are from run *cluster
+route 2* at commit 9928bce, on a 500 x 400 um floorplan.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps routed (flow extraction); cluster -89.2 ps placed on the tile's tree views | tile route 2, cluster place 3 | open |
-| Hold, FF, 8 ps | met | tile -2.2 ps routed (sign-off agrees); cluster +2.0 ps placed | same | open |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: 343 pins over 320 ps at SS, one capacitance miss at FF | tile route 2 | open |
-| Tile clock tree | about 200 ps at SS, registers within 20 ps | 257 to 307 ps on global routes, up to 320 ps routed; sign-off's clocks check passes | tile route 2 | over budget |
-| Tile routing | no router marker | 6 markers (M4 spacing at bank pins), 546,455 um of wire | tile route 2 | open |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -83.1 ps after its tree, all in scan ports to tiles 3 and 7 | tile sign-off, cluster route 2 | open |
+| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster +9.7 ps after its tree | same | open |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: 343 pins over 320 ps at SS (worst 656 ps), one capacitance miss at FF | tile sign-off | open |
+| Tile clock tree | about 200 ps at SS, registers within 20 ps | 257 to 307 ps on global routes; view's clock-tree path 172 to 263 ps; sign-off's clocks check passes | tile route 2 | over budget |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 273.5 to 275.2 ps, spine registers 517 to 561 ps against 537 ps, `cfg_clk` 559 to 564 ps | cluster route 2 | met before routing |
+| Tile routing | no router marker | 6 markers (M4 spacing at bank pins), 546,455 um of wire | tile sign-off | open |
+| Cluster routing | global route without overflow | 13,062 overflowing gcells on a 29.6 um spine; spine raised to 79.6 um | cluster route 2 | open |
 | Scan | every chain shifts on the final netlist | tile: 2 chains of 3,342 flops pass (`tools/scan_shift.sh`) | tile route 2 | met at the tile |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the RTL; 64 on the flat netlist of the tile's clock-tree database and the synthesized cluster (`tools/gate_bist.sh`) | bench `bist` | final netlist open |
-| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | `signoff --only coverage` | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 17 | `signoff --only mutants` | met; survivors listed below |
+| BIST | 64 banks pass on the final netlist | 64 on the RTL and in the tile's gate-level runs at sign-off; the gate-level fault run failed to plant its fault (bank model fixed since) | tile sign-off | final netlist open |
+| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | `signoff --only coverage`, tile sign-off | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 17 | `signoff --only mutants`, tile sign-off | met; survivors listed below |
 | SLVT share | at most 32% of cells | tile 23.0% routed, cluster 25.2% placed | `make check-vt` | met so far |
 | Tile utilization | 56% of the free area | 49.3% routed | `make check-utilization` | open |
-| Static IR drop | 3% per rail at 1.25 x peak | not run | | open |
-| DRC and LVS | no class beyond a stock block's | tile: LVS passes (traced without a device deck); DRC 33,272 markers in 40 of 46 windows, mostly via-enclosure (AUX) and M4/M5 spacing classes, not yet compared with a stock block; cluster not run | tile route 2 | open |
-| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 45,752 synthesized | *First synthesis* record | within the size limit |
+| Static IR drop | 3% per rail at 1.25 x peak | tile 0.50% at 40.0 mW (limit 0.6%); cluster not run | tile sign-off | open |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (27,360 markers in stock classes), LVS passes (traced without a device deck); cluster not run | tile sign-off | tile met |
+| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 45,744 synthesized, 49,031 placed | tile sign-off | within the size limit |
 | Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,170 synthesized | *First synthesis* record | within the size limit |
 
 ## What is closed and what is open
@@ -70,19 +72,21 @@ with 21 cases; both Murphi models (`make model`, outside CI); the
 reference model and assembler; full RTL, frozen; the self-checking testbench
 with coverage above the bar; constraints by mode for both levels; the flow
 through detailed placement at both levels; the tile's clock tree, routing
-and GDS, with the misses listed below; the project's own checks for SLVT
-share, utilization, four-state reset, scan shift and flat gate-level BIST,
-and the scripts for flat timing and the IR-drop sum.
+and GDS, with the misses listed below; the tile's sign-off checks for
+placement, grid, structure, equivalence, crossings, constraints, clocks,
+power, IR drop, DRC, LVS, coverage and mutants; the cluster's clock trunk;
+the project's own checks for SLVT share, utilization, four-state reset, scan
+shift and flat gate-level BIST, and the scripts for flat timing and the
+IR-drop sum.
 
-Open: the tile's six router markers, its setup (-85 ps) and hold (-2 ps)
-on extracted wires, the ECO stage (stopped with RSZ-0074 on its first run),
-the tile's simulations at sign-off (gatesim, power, IR) and its hand-off views;
-the cluster's
-clock tree (the builder's tree spread the tile clock pins over 134 ps, see run
-*cluster route 1*; a trunk along the spine is needed), routing and GDS; the
-full `signoff` run at both levels; flat timing, IR drop and gate-level BIST on
-final netlists; tile utilization below 56%; the tile tree's latency over its
-200 ps budget. `signoff/pending` lists each row.
+Open: the tile's six router markers (a gap between stacked banks needs a new
+floorplan), its setup (-85 ps), hold (-2 ps) and slew on extracted wires, and
+the ECO stage that repairs them (`make tile-eco`, not yet in the chain); the
+tile's gate-level simulation after the bank model's fix; the cluster's
+routing and GDS on the 450 um floorplan, and its sign-off; flat timing, the
+IR-drop sum and gate-level BIST on final netlists; the hand-off views;
+tile utilization below 56%; the tile tree's latency over its 200 ps budget.
+`signoff/pending` lists each row.
 
 Known weaknesses:
 
@@ -94,14 +98,17 @@ Known weaknesses:
 - The AXI readies are registers, so a handshake at the first `cfg_clk` edge
   at which `rst_n` is low still completes; its write has no effect. The
   interface document states this one-edge window.
-- The cluster's worst placed path is `rst_n` from the west edge to the mesh
-  port, and its `cfg_clk` registers sit by their pin, about 700 ps ahead of
-  `clk`'s registers once the tree is built, so `cfg_clk` needs a matched delay.
+- The cluster's scan ports to tiles 3 and 7 cross about 400 um of spine in
+  the half period that the functional mode gives them, and miss by up to
+  83 ps; the tile's view times its scan arcs whatever `scan_en` is.
 - The tile is 1.7 times its planned cell count, mostly in the vector register
   file's five read and three write ports (*First synthesis* record).
-- The clock-tree builder balances the tile's gated rows only by estimate; the
-  flow sizes the gates and balances the rows with its own step, and global
-  routing must be timing-weighted to keep the trunks short (run *tile route 2*).
+- The tile's clock pin is narrowed after routing, because `pins.tcl` still
+  places it two minimum widths wide; the tile's next floorplan should place it
+  narrow.
+- The cluster's `cfg_clk` reaches its registers through a chain of 32 buffers
+  that matches it to `clk`, so on-chip variation on that chain adds to the
+  crossing's skew.
 - CI takes 21 to 37 minutes, over its 20-minute aim.
 
 ## Documents
@@ -135,6 +142,10 @@ OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs Debian's
 | `make tile-place`, `make cluster-place` | each level through detailed placement under `build/` |
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final` | the tile's clock tree, global and detailed routes, final database and GDS |
 | `make tile-eco` | the ECO stage on the routed tile |
+| `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-final` | the cluster's clock trunk and tree, routes, final database and GDS |
+| `make tile-abstract`, `make cluster-abstract`, `make handoff` | the tile's views for the cluster, and the cluster's hand-off views |
+| `make cluster-power-sources` | the cluster's feed points under its bumps, for sign-off's IR check |
+| `make signoff` | every level to GDS, `signoff` on both, then the project's own checks |
 | `make checks` | SLVT share, utilization, four-state and scan-shift checks |
 | `make check-gate-bist`, `make check-flat-timing`, `make check-ir-sum` | flat gate-level BIST, flat timing and the summed IR drop, on final results |
 | `make model` | the two Murphi models |
