@@ -19,10 +19,10 @@ both sides), drawn from its GDS by `make tile-image`.
 **Status: not signed off.** Both levels are synthesized at full size and
 placed with scan chains stitched. The tile is routed to GDS (run *tile route
 2*, with its clock pin narrowed in run *tile DRC 1*), and its full `signoff`
-run passes every check except four: gate-level simulation (one fault-injection
-run, whose bank model has since been fixed), routing (six router markers at
-bank pins), slack (setup 85 ps short, hold 2 ps short) and electrical (slew in
-the vector register file). The cluster's own clock trunk balances the eight
+run passes every check except routing (six router markers at bank pins),
+slack (setup 85 ps short, hold 2 ps short) and electrical (slew in the vector
+register file). Its gate-level simulation failed one fault-injection run in
+that run and passed all 23 items once the bank model was fixed. The cluster's own clock trunk balances the eight
 tile pins within 1.7 ps, but its first global route overflowed along the
 switch on a 29.6 um spine, so the cluster has been raised to 500 x 450 um and
 is being taken through routing again. Every check still open is listed in
@@ -55,7 +55,7 @@ route 2* at commit 9928bce, on a 500 x 400 um floorplan.
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the RTL and in the tile's gate-level runs at sign-off; the gate-level fault run failed to plant its fault (bank model fixed since) | tile sign-off | final netlist open |
+| BIST | 64 banks pass on the final netlist | 64 on the RTL and in the tile's gate-level runs at sign-off, and the fault run finds its bank (`--only gatesim` after the bank model's fix) | tile sign-off | met at the tile |
 | Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | `signoff --only coverage`, tile sign-off | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 17 | `signoff --only mutants`, tile sign-off | met; survivors listed below |
 | SLVT share | at most 32% of cells | tile 23.0% routed, cluster 25.2% placed | `make check-vt` | met so far |
@@ -82,7 +82,7 @@ IR-drop sum.
 Open: the tile's six router markers (a gap between stacked banks needs a new
 floorplan), its setup (-85 ps), hold (-2 ps) and slew on extracted wires, and
 the ECO stage that repairs them (`make tile-eco`, not yet in the chain); the
-tile's gate-level simulation after the bank model's fix; the cluster's
+cluster's
 routing and GDS on the 450 um floorplan, and its sign-off; flat timing, the
 IR-drop sum and gate-level BIST on final netlists; the hand-off views;
 tile utilization below 56%; the tile tree's latency over its 200 ps budget.
