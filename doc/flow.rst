@@ -596,6 +596,13 @@ pins over a spread of 134 ps (run *cluster route 1*).
 The SDC is then read again with the tree built, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired.
 
+On the 500 x 450 um floorplan (run *cluster route 3*) the tile pins are reached at 290.9 to
+292.4 ps, the spine's registers at 535 to 574 ps against a target of 554 ps, and ``cfg_clk``'s
+at 567 to 571 ps, all on placement estimates. On global routes the tile pins came out 42 ps earlier
+than estimated and the spine's registers about 24 ps earlier, so the tiles' registers sit about
+25 ps ahead of the spine's, and ``cfg_clk``'s registers came 10 ps later, about 40 ps after
+``clk``'s.
+
 Checking the cluster floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -659,7 +666,9 @@ cluster's own logic has 2.1 ps of slack, into the BIST sequencer.
 What is not done yet
 --------------------
 
-The tile's clock tree and routing stages do not close timing yet (see Tile clock tree and
-routing), and the cluster's clock tree, routing and IR-drop run are not part of this flow yet. The long scan
-wires to tiles 3 and 7 need repeaters, and ``scan_en``, which reaches about 7,200 scan flops and
-the eight tiles, needs a buffer tree of its own rather than repair's chains.
+The tile's routed timing and slew are not closed (see Tile clock tree and routing), and the ECO
+stage that should close them is not in the chain. The cluster routes globally without overflow
+on the 450 um floorplan; its detailed route, final stage and sign-off are the next steps. The
+long scan wires to tiles 3 and 7 and ``rst_n`` into the switch miss their port budgets by up to
+30 ps on global routes, and ``scan_en``, which reaches about 7,200 scan flops and the eight
+tiles, needs a buffer tree of its own rather than repair's chains.

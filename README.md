@@ -24,9 +24,10 @@ slack (setup 85 ps short, hold 2 ps short) and electrical (slew in the vector
 register file). Its gate-level simulation failed one fault-injection run in
 that run and passed all 23 items once the bank model was fixed. The cluster's own clock trunk balances the eight
 tile pins within 1.7 ps, but its first global route overflowed along the
-switch on a 29.6 um spine, so the cluster has been raised to 500 x 450 um and
-is being taken through routing again. Every check still open is listed in
-`signoff/pending`.
+switch on a 29.6 um spine. Raised to 500 x 450 um, the cluster routes globally
+without overflow, with setup 30 ps short in port budgets and hold met (run
+*cluster route 3*), and its detailed routing was under way at this commit.
+Every check still open is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -39,17 +40,19 @@ sign-off figures are from `signoff run signoff/tile.toml --record` on the
 tile of run *tile route 2* with the clock pin of run *tile DRC 1*, on the
 scripts of commit fc9af6f, before that commit's fix to the bank model
 (`runs/signoff.csv`). The cluster's clock figures are from run *cluster
-route 2* at commit 9928bce, on a 500 x 400 um floorplan.
+route 2* at commit 9928bce, on a 500 x 400 um floorplan, and its routing
+figures from run *cluster route 3* on the scripts of commit fc9af6f, at
+500 x 450 um.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -83.1 ps after its tree, all in scan ports to tiles 3 and 7 | tile sign-off, cluster route 2 | open |
-| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster +9.7 ps after its tree | same | open |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -30.1 ps on global routes, in scan and reset port budgets | tile sign-off, cluster route 3 | open |
+| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster +7.3 ps on global routes | same | open |
 | Slew and capacitance | Liberty's and the SDC's limits | tile: 343 pins over 320 ps at SS (worst 656 ps), one capacitance miss at FF | tile sign-off | open |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps | 257 to 307 ps on global routes; view's clock-tree path 172 to 263 ps; sign-off's clocks check passes | tile route 2 | over budget |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 273.5 to 275.2 ps, spine registers 517 to 561 ps against 537 ps, `cfg_clk` 559 to 564 ps | cluster route 2 | met before routing |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's | cluster route 3 | met before routing |
 | Tile routing | no router marker | 6 markers (M4 spacing at bank pins), 546,455 um of wire | tile sign-off | open |
-| Cluster routing | global route without overflow | 13,062 overflowing gcells on a 29.6 um spine; spine raised to 79.6 um | cluster route 2 | open |
+| Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); no overflow on a 79.6 um spine, 643,669 um, detailed routing under way (route 3) | cluster route 2 and 3 | open |
 | Scan | every chain shifts on the final netlist | tile: 2 chains of 3,342 flops pass (`tools/scan_shift.sh`) | tile route 2 | met at the tile |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
