@@ -21,8 +21,9 @@ placed with scan chains stitched. The tile is routed to GDS (run *tile route
 2*, with its clock pin narrowed in run *tile DRC 1*), and its full `signoff`
 run passes every check except routing (six router markers at bank pins),
 slack (setup 85 ps short, hold 2 ps short) and electrical (slew in the vector
-register file). Its gate-level simulation failed one fault-injection run in
-that run and passed all 23 items once the bank model was fixed. The cluster's own clock trunk balances the eight
+register file), which stand in `signoff/pending`, so its verdict is SIGNOFF
+OPEN. Its gate-level simulation had failed one fault-injection run in the
+first full run, and passes since the bank model was fixed. The cluster's own clock trunk balances the eight
 tile pins within 1.7 ps, but its first global route overflowed along the
 switch on a 29.6 um spine. Raised to 500 x 450 um, the cluster routes globally
 without overflow, with setup 30 ps short in port budgets and hold met (run
@@ -39,7 +40,9 @@ Figures are from the runs named, listed in `runs/runs.rst`. The tile's
 sign-off figures are from `signoff run signoff/tile.toml --record` on the
 tile of run *tile route 2* with the clock pin of run *tile DRC 1*, on the
 scripts of commit fc9af6f, before that commit's fix to the bank model
-(`runs/signoff.csv`). The cluster's clock figures are from run *cluster
+(`runs/signoff.csv`). A second full run at commit 09696e5 gave SIGNOFF OPEN,
+with 26 checks passed, the record's 25 figures within 2%, and routing, slack
+and electrical open. The cluster's clock figures are from run *cluster
 route 2* at commit 9928bce, on a 500 x 400 um floorplan, and its routing
 figures from run *cluster route 3* on the scripts of commit fc9af6f, at
 500 x 450 um.
