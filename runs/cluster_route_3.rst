@@ -74,3 +74,45 @@ The tiles' registers then sit near 512 ps, about 25 ps ahead of the spine's, and
 is 40 ps behind ``clk``'s registers. The worst paths after repair are port budgets: ``scan_out``
 12 from tile 6 (-30.1 ps), ``scan_in`` 3 into tile 1 (-24.0 ps) and ``rst_n`` into the switch's
 FIFOs (-20.5 ps).
+
+Detailed route
+--------------
+
+Detailed routing (six threads, 66 minutes beside other runs) ended with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+   * - 0
+     - 19,585
+   * - 1
+     - 5,219
+   * - 2
+     - 4,933
+   * - 3
+     - 328
+   * - 4
+     - 11
+   * - 5 to 7
+     - 1, 1, 0
+
+Most markers of the early iterations were M2 end-of-line keep-outs (1,509 after the second
+iteration) and M3 spacing (561). The routed cluster has 556,186 um of wire and 539,070 vias.
+
+Final
+-----
+
+The final stage merged the tile's GDS (``BLOCK_GDS``) into the cluster's and timed the extracted
+wires, one SPEF read for each corner:
+
+.. code-block:: text
+
+   worst slack max -30.42
+   worst slack min 5.27
+   tns max -264.64
+   Design area 174297 um^2 78% utilization.
+
+The misses are the port budgets of the global route (scan and reset ports). Sign-off, flat
+timing and the IR-drop sum on this database had not finished when this record was written.

@@ -151,6 +151,26 @@ tiles.
      - n/a
      - 173,974
      - *Cluster route 2*
+   * - cluster route 3, global route
+     - fc9af6f
+     - global route, repaired, routed afresh
+     - -30.1
+     - -597
+     - +7.3
+     - 0
+     - n/a
+     - 174,283
+     - *Cluster route 3*
+   * - cluster route 3, final
+     - fc9af6f
+     - detailed route and final, extracted
+     - -30.4
+     - -265
+     - +5.3
+     - 0
+     - 0 router markers
+     - 174,297
+     - *Cluster route 3*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -6,13 +6,13 @@ credit-based flit switch, an AXI4-Lite register block and a BIST sequencer.
 Each tile is a dual-issue RV32I core with BF16/FP32 vector lanes (`LANES` = 2),
 a 16 KB local store in eight SRAM banks, and a channel unit. The `tile`
 partition is hardened once and placed eight times under the `cluster` top,
-which is 500 x 400 um.
+which is 500 x 450 um.
 
 ![Placed cluster](doc/images/cluster_placed.png) ![Routed tile](doc/images/tile_routed.png)
 
-The pictures are the placed cluster of run *cluster place 2* (tiles blue,
-register block red, switch green, mesh port orange), drawn by
-`flow/scripts/cluster_image.tcl` during `make cluster-place`, and the routed
+The pictures are the placed 500 x 450 um cluster of run *cluster route 3*
+(tiles blue, register block red, switch green, mesh port orange, other cells
+grey), drawn by `flow/scripts/cluster_image.tcl` during `make cluster-place`, and the routed
 tile of run *tile route 2* (M2 blue, M3 green, M4 red, M5 yellow, banks at
 both sides), drawn from its GDS by `make tile-image`.
 
@@ -25,9 +25,11 @@ register file), which stand in `signoff/pending`, so its verdict is SIGNOFF
 OPEN. Its gate-level simulation had failed one fault-injection run in the
 first full run, and passes since the bank model was fixed. The cluster's own clock trunk balances the eight
 tile pins within 1.7 ps, but its first global route overflowed along the
-switch on a 29.6 um spine. Raised to 500 x 450 um, the cluster routes globally
-without overflow, with setup 30 ps short in port budgets and hold met (run
-*cluster route 3*), and its detailed routing was under way at this commit.
+switch on a 29.6 um spine. Raised to 500 x 450 um, the cluster routes without
+overflow and without a router marker to a GDS that holds the tiles' GDS, with
+setup 30 ps short in scan and reset port budgets and hold met on its extracted
+wires (run *cluster route 3*). Its sign-off run, flat timing and the IR-drop
+sum had not finished at this commit.
 Every check still open is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
@@ -49,13 +51,13 @@ figures from run *cluster route 3* on the scripts of commit fc9af6f, at
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -30.1 ps on global routes, in scan and reset port budgets | tile sign-off, cluster route 3 | open |
-| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster +7.3 ps on global routes | same | open |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -30.4 ps on the flow's extraction, in scan and reset port budgets | tile sign-off, cluster route 3 | open |
+| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster +5.3 ps on the flow's extraction | same | open |
 | Slew and capacitance | Liberty's and the SDC's limits | tile: 343 pins over 320 ps at SS (worst 656 ps), one capacitance miss at FF | tile sign-off | open |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps | 257 to 307 ps on global routes; view's clock-tree path 172 to 263 ps; sign-off's clocks check passes | tile route 2 | over budget |
 | Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's | cluster route 3 | met before routing |
 | Tile routing | no router marker | 6 markers (M4 spacing at bank pins), 546,455 um of wire | tile sign-off | open |
-| Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); no overflow on a 79.6 um spine, 643,669 um, detailed routing under way (route 3) | cluster route 2 and 3 | open |
+| Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); on a 79.6 um spine no overflow and no marker, 556,186 um and 539,070 vias (route 3) | cluster route 2 and 3 | met in the flow, sign-off open |
 | Scan | every chain shifts on the final netlist | tile: 2 chains of 3,342 flops pass (`tools/scan_shift.sh`) | tile route 2 | met at the tile |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
@@ -89,7 +91,7 @@ Open: the tile's six router markers (a gap between stacked banks needs a new
 floorplan), its setup (-85 ps), hold (-2 ps) and slew on extracted wires, and
 the ECO stage that repairs them (`make tile-eco`, not yet in the chain); the
 cluster's
-routing and GDS on the 450 um floorplan, and its sign-off; flat timing, the
+sign-off on the 450 um floorplan; flat timing, the
 IR-drop sum and gate-level BIST on final netlists; the hand-off views;
 tile utilization below 56%; the tile tree's latency over its 200 ps budget.
 `signoff/pending` lists each row.
