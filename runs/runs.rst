@@ -171,6 +171,16 @@ tiles.
      - 0 router markers
      - 174,297
      - *Cluster route 3*
+   * - cluster sign-off 1
+     - 88169c4
+     - sign-off checks on the final cluster (no DRC, no simulations)
+     - -33.2
+     - -271
+     - met
+     - n/a
+     - not run
+     - 174,297
+     - *Cluster sign-off 1*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -3,6 +3,10 @@ include = ["signoff/cluster.limits.toml", "signoff/cluster.power.toml"]
 design = "designs/cluster.json"
 patience = 8
 
+# cfg_clk is clk divided by two outside the cluster, with rising edges aligned at the ports, and the
+# SDC times the paths between them.
+related_clocks = [["clk", "cfg_clk"]]
+
 [files]
 synth = "build/cluster/1_synth.v"
 odb = "build/cluster/6_final.odb"
@@ -36,6 +40,29 @@ reason = "scan flops are swapped in and chains stitched after placement"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Ports that the register block leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored (Tringa cluster interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+  "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+  "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+  "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]",
+  "axi_wstrb[2]", "axi_wstrb[3]"
+]
+reason = "every writable field is in byte 0, so only axi_wdata[7:0] and axi_wstrb[0] have an effect (Tringa cluster interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of both responses is always 0"
 
 # Drivers, loads and the project's own port budgets
 [[timing.port]]

@@ -26,10 +26,13 @@ OPEN. Its gate-level simulation had failed one fault-injection run in the
 first full run, and passes since the bank model was fixed. The cluster's own clock trunk balances the eight
 tile pins within 1.7 ps, but its first global route overflowed along the
 switch on a 29.6 um spine. Raised to 500 x 450 um, the cluster routes without
-overflow and without a router marker to a GDS that holds the tiles' GDS, with
-setup 30 ps short in scan and reset port budgets and hold met on its extracted
-wires (run *cluster route 3*). Its sign-off run, flat timing and the IR-drop
-sum had not finished at this commit.
+overflow and without a router marker to a GDS that holds the tiles' GDS (run
+*cluster route 3*). Its first sign-off checks (run *cluster sign-off 1*) pass
+equivalence, placement, grid, macros, LVS, power, clocks and constraints, and
+leave setup 33 ps short in scan and reset port budgets, 41 slew misses and a
+VDD drop of 4.2% in one rail of the spine; DRC and its gate-level simulation
+were not run. Flat timing across both levels shows only the tile's own misses,
+and the flat gate-level BIST passes all 64 banks on the final netlists.
 Every check still open is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
@@ -45,15 +48,16 @@ scripts of commit fc9af6f, before that commit's fix to the bank model
 (`runs/signoff.csv`). A second full run at commit 09696e5 gave SIGNOFF OPEN,
 with 26 checks passed, the record's 25 figures within 2%, and routing, slack
 and electrical open. The cluster's clock figures are from run *cluster
-route 2* at commit 9928bce, on a 500 x 400 um floorplan, and its routing
-figures from run *cluster route 3* on the scripts of commit fc9af6f, at
-500 x 450 um.
+route 2* at commit 9928bce, on a 500 x 400 um floorplan, its routing figures
+from run *cluster route 3* on the scripts of commit fc9af6f, at 500 x 450 um,
+and its sign-off, flat-timing, IR-sum and BIST figures from run *cluster
+sign-off 1* at commit 88169c4.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -30.4 ps on the flow's extraction, in scan and reset port budgets | tile sign-off, cluster route 3 | open |
-| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster +5.3 ps on the flow's extraction | same | open |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: 343 pins over 320 ps at SS (worst 656 ps), one capacitance miss at FF | tile sign-off | open |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -85.3 ps (1,931 endpoints, TNS -42.4 ns); cluster -33.2 ps in 43 endpoints, all scan and reset port budgets; flat -83.5 ps, the tile's own path in every copy | tile sign-off, cluster sign-off 1 | open |
+| Hold, FF, 8 ps | met | tile -2.2 ps in 5 endpoints; cluster met; flat -2.2 ps, the tile's own; tile inputs +44.1 ps at worst | same | open |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: 343 pins over 320 ps at SS (worst 656 ps), one capacitance miss at FF; cluster: 41 pins at SS (worst 398 ps) | tile sign-off, cluster sign-off 1 | open |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps | 257 to 307 ps on global routes; view's clock-tree path 172 to 263 ps; sign-off's clocks check passes | tile route 2 | over budget |
 | Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's | cluster route 3 | met before routing |
 | Tile routing | no router marker | 6 markers (M4 spacing at bank pins), 546,455 um of wire | tile sign-off | open |
@@ -63,13 +67,13 @@ figures from run *cluster route 3* on the scripts of commit fc9af6f, at
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the RTL and in the tile's gate-level runs at sign-off, and the fault run finds its bank (`--only gatesim` after the bank model's fix) | tile sign-off | met at the tile |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`); the tile's fault run finds its bank | cluster sign-off 1, tile sign-off | met |
 | Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | `signoff --only coverage`, tile sign-off | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 17 | `signoff --only mutants`, tile sign-off | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 23.0% routed, cluster 25.2% placed | `make check-vt` | met so far |
+| SLVT share | at most 32% of cells | tile 23.0% routed, cluster 24.9% of 39,522 cells routed | `make check-vt` | met |
 | Tile utilization | 56% of the free area | 49.3% routed | `make check-utilization` | open |
-| Static IR drop | 3% per rail at 1.25 x peak | tile 0.50% at 40.0 mW (limit 0.6%); cluster not run | tile sign-off | open |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (27,360 markers in stock classes), LVS passes (traced without a device deck); cluster not run | tile sign-off | tile met |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: VDD 5.89%, VSS 1.92% (`make check-ir-sum`); tile 0.50% at 40.0 mW, cluster VDD 4.21% in one rail of the spine, VSS 1.04%, at 337.7 mW | cluster sign-off 1 | open (VDD) |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (27,360 markers in stock classes), LVS passes (traced without a device deck); cluster: LVS passes, DRC not run | tile sign-off, cluster sign-off 1 | cluster DRC open |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 45,744 synthesized, 49,031 placed | tile sign-off | within the size limit |
 | Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,170 synthesized | *First synthesis* record | within the size limit |
 
@@ -82,7 +86,10 @@ with coverage above the bar; constraints by mode for both levels; the flow
 through detailed placement at both levels; the tile's clock tree, routing
 and GDS, with the misses listed below; the tile's sign-off checks for
 placement, grid, structure, equivalence, crossings, constraints, clocks,
-power, IR drop, DRC, LVS, coverage and mutants; the cluster's clock trunk;
+power, IR drop, DRC, LVS, coverage and mutants; the cluster's clock trunk,
+routing without a marker and GDS, and its sign-off checks for equivalence,
+placement, grid, macros, LVS, power, clocks and constraints; flat timing of
+both levels at both corners; flat gate-level BIST on the final netlists;
 the project's own checks for SLVT share, utilization, four-state reset, scan
 shift and flat gate-level BIST, and the scripts for flat timing and the
 IR-drop sum.
@@ -90,10 +97,10 @@ IR-drop sum.
 Open: the tile's six router markers (a gap between stacked banks needs a new
 floorplan), its setup (-85 ps), hold (-2 ps) and slew on extracted wires, and
 the ECO stage that repairs them (`make tile-eco`, not yet in the chain); the
-cluster's
-sign-off on the 450 um floorplan; flat timing, the
-IR-drop sum and gate-level BIST on final netlists; the hand-off views;
-tile utilization below 56%; the tile tree's latency over its 200 ps budget.
+cluster's DRC, gate-level simulation and a full sign-off run, its setup misses
+in scan and reset port budgets, its slew misses and the VDD drop in the
+spine's first rail; the hand-off views (`make handoff`, not yet run); tile
+utilization below 56%; the tile tree's latency over its 200 ps budget.
 `signoff/pending` lists each row.
 
 Known weaknesses:
@@ -106,9 +113,10 @@ Known weaknesses:
 - The AXI readies are registers, so a handshake at the first `cfg_clk` edge
   at which `rst_n` is low still completes; its write has no effect. The
   interface document states this one-edge window.
-- The cluster's scan ports to tiles 3 and 7 cross about 400 um of spine in
+- The cluster's scan ports to the far tiles cross up to 400 um of spine in
   the half period that the functional mode gives them, and miss by up to
-  83 ps; the tile's view times its scan arcs whatever `scan_en` is.
+  33 ps at sign-off; the tile's view times its scan arcs whatever `scan_en`
+  is.
 - The tile is 1.7 times its planned cell count, mostly in the vector register
   file's five read and three write ports (*First synthesis* record).
 - The tile's clock pin is narrowed after routing, because `pins.tcl` still
