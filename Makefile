@@ -59,14 +59,20 @@ signoff-checks: signoff-tile signoff-cluster
 	$(MAKE) check-gate-bist
 
 # Hand-off views
-# The cluster has no routing stages yet, so its final views have no rule and this target fails.
 HANDOFF_VIEWS = build/cluster/6_final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib \
   build/cluster/cluster_fast.lib build/cluster/6_final.v build/cluster/6_final.spef \
   constraints/cluster_func.sdc constraints/cluster_ports.sdc build/tile/6_final.gds build/cluster/bump_map.csv
 
+# The cluster's GDS holds the tiles' already, and each file is renamed for its level.
 handoff: $(HANDOFF_VIEWS)
+	rm -rf build/handoff
 	mkdir -p build/handoff
-	cp $^ build/handoff/
+	cp build/cluster/6_final.gds build/handoff/cluster.gds
+	cp build/cluster/6_final.v build/handoff/cluster.v
+	cp build/cluster/6_final.spef build/handoff/cluster.spef
+	cp build/tile/6_final.gds build/handoff/tile.gds
+	cp build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_fast.lib \
+	  constraints/cluster_func.sdc constraints/cluster_ports.sdc build/cluster/bump_map.csv build/handoff/
 
 # Floorplan and scan targets on the placed tile
 floorplan-check: build/tile/3_place.odb

@@ -24,12 +24,14 @@ Results
 
    * - Check
      - Result
-   * - lock, size, design, equivalence, RTL match, antenna, placement, grid, LVS, macros, parasitics, corners, power
+   * - lock, size, design, equivalence, RTL match, antenna, placement, grid, routing, LVS, macros,
+       parasitics, corners, clocks, SDC, constraints, exceptions, power
      - pass (power 337.7 mW, of which 319.9 mW in the eight tiles at their own run's 40.0 mW)
    * - structure
-     - open: 31 unread AXI inputs and 2 constant response bits, none listed
+     - open in the first run: 31 unread AXI inputs and 2 constant response bits, none listed
    * - crossings
-     - open: 1,923 paths between ``clk`` and ``cfg_clk``, taken as unrelated clocks
+     - open in the first run: 1,923 paths between ``clk`` and ``cfg_clk``, taken as unrelated
+       clocks
    * - slack
      - open: setup -33.2 ps at SS in 43 endpoints (``scan_in`` 6 to tile 3), output setup -12.6 ps
        (``scan_out`` 12); hold met
@@ -38,11 +40,13 @@ Results
    * - IR drop
      - open: VDD 4.21% (29.5 mV) against 1.8%; VSS passes
 
-The structure and crossings items are configuration. The AXI slave ignores address bits [1:0] and
+The routing check, which finished after the rest, passed. The structure and crossings items are
+configuration. The AXI slave ignores address bits [1:0] and
 every byte but byte 0 of the write data, and answers only OKAY or SLVERR, as the interface
 document states, so those ports are now listed under ``[[allow]]``. ``cfg_clk`` is ``clk`` divided
 by two with its rising edges aligned at the ports, and the SDC times the paths between them, so
-the two are now listed as related clocks.
+the two are now listed as related clocks. A second run of both checks with those entries
+(``--only structure,crossings``) passed.
 
 The VDD drop is local. All 737 nodes over 1.8% lie on the spine's first rail, at y 185.76 um,
 between x 19 and 100 um, and no node east of x 125 um drops more than 0.8%:

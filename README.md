@@ -28,8 +28,8 @@ tile pins within 1.7 ps, but its first global route overflowed along the
 switch on a 29.6 um spine. Raised to 500 x 450 um, the cluster routes without
 overflow and without a router marker to a GDS that holds the tiles' GDS (run
 *cluster route 3*). Its first sign-off checks (run *cluster sign-off 1*) pass
-equivalence, placement, grid, macros, LVS, power, clocks and constraints, and
-leave setup 33 ps short in scan and reset port budgets, 41 slew misses and a
+equivalence, structure, crossings, placement, grid, macros, routing, LVS,
+power, clocks and constraints, and leave setup 33 ps short in scan and reset port budgets, 41 slew misses and a
 VDD drop of 4.2% in one rail of the spine; DRC and its gate-level simulation
 were not run. Flat timing across both levels shows only the tile's own misses,
 and the flat gate-level BIST passes all 64 banks on the final netlists.
@@ -88,7 +88,8 @@ and GDS, with the misses listed below; the tile's sign-off checks for
 placement, grid, structure, equivalence, crossings, constraints, clocks,
 power, IR drop, DRC, LVS, coverage and mutants; the cluster's clock trunk,
 routing without a marker and GDS, and its sign-off checks for equivalence,
-placement, grid, macros, LVS, power, clocks and constraints; flat timing of
+structure, crossings, placement, grid, macros, routing, LVS, power, clocks
+and constraints; the hand-off views (`make handoff`); flat timing of
 both levels at both corners; flat gate-level BIST on the final netlists;
 the project's own checks for SLVT share, utilization, four-state reset, scan
 shift and flat gate-level BIST, and the scripts for flat timing and the
@@ -99,8 +100,7 @@ floorplan), its setup (-85 ps), hold (-2 ps) and slew on extracted wires, and
 the ECO stage that repairs them (`make tile-eco`, not yet in the chain); the
 cluster's DRC, gate-level simulation and a full sign-off run, its setup misses
 in scan and reset port budgets, its slew misses and the VDD drop in the
-spine's first rail; the hand-off views (`make handoff`, not yet run); tile
-utilization below 56%; the tile tree's latency over its 200 ps budget.
+spine's first rail; tile utilization below 56%; the tile tree's latency over its 200 ps budget.
 `signoff/pending` lists each row.
 
 Known weaknesses:
