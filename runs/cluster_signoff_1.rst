@@ -104,3 +104,18 @@ IR-drop sum
    rail    tile %  cluster %    sum %  at 1.25x %  limit %  verdict
    VDD      0.503      4.212    4.715       5.894      3.0  FAIL
    VSS      0.500      1.035    1.535       1.919      3.0  PASS
+
+Project checks on the final netlists
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-gate-bist`` (flat final netlists of both levels, 431,770 cells, Verilator)
+     - pass: 64 banks in each of four runs; built in 624 s
+   * - ``make check-scan CHECK_LEVEL=cluster`` on ``6_final.odb``
+     - pass: 18 chains, none with an error
+   * - ``make check-vt`` on the cluster's ``6_final.odb``
+     - pass: SLVT 24.9% of 39,522 cells

@@ -62,7 +62,7 @@ sign-off 1* at commit 88169c4.
 | Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's | cluster route 3 | met before routing |
 | Tile routing | no router marker | 6 markers (M4 spacing at bank pins), 546,455 um of wire | tile sign-off | open |
 | Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); on a 79.6 um spine no overflow and no marker, 556,186 um and 539,070 vias (route 3) | cluster route 2 and 3 | met in the flow, sign-off open |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,342 flops pass (`tools/scan_shift.sh`) | tile route 2 | met at the tile |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,342 flops pass; cluster: all 18 chains pass (16 through the tiles, 7,137 `clk` and 95 `cfg_clk` flops of its own), the tiles taken at their chain lengths (`tools/scan_shift.sh`) | tile route 2, cluster sign-off 1 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
