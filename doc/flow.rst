@@ -667,8 +667,9 @@ What is not done yet
 --------------------
 
 The tile's routed timing and slew are not closed (see Tile clock tree and routing), and the ECO
-stage that should close them is not in the chain. The cluster routes globally without overflow
-on the 450 um floorplan; its detailed route, final stage and sign-off are the next steps. The
-long scan wires to tiles 3 and 7 and ``rst_n`` into the switch miss their port budgets by up to
-30 ps on global routes, and ``scan_en``, which reaches about 7,200 scan flops and the eight
-tiles, needs a buffer tree of its own rather than repair's chains.
+stage that should close them is not in the chain. The cluster is routed to GDS on the 450 um
+floorplan without a router marker (run *cluster route 3*). Its long scan wires to the far tiles
+and ``rst_n`` into the switch miss their port budgets by up to 33 ps at sign-off, 41 pins break
+the slew limit, and the spine's first VDD rail drops 4.2% between x 19 and 100 um (run *cluster
+sign-off 1*). ``scan_en``, which reaches about 7,200 scan flops and the eight tiles, still needs a
+buffer tree of its own rather than repair's chains.
