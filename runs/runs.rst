@@ -171,6 +171,16 @@ tiles.
      - 0 router markers
      - 174,297
      - *Cluster route 3*
+   * - tile ECO 1
+     - 2c23f20 (an earlier state of its ECO script)
+     - ECO on the routed tile, outside the chain
+     - -99.8
+     - -40,800
+     - +8.8
+     - n/a
+     - 6 router markers
+     - n/a
+     - *Tile ECO 1*
    * - cluster sign-off 1
      - 88169c4
      - sign-off checks on the final cluster (no DRC, no simulations)
