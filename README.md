@@ -125,6 +125,12 @@ Known weaknesses:
 - The cluster's `cfg_clk` reaches its registers through a chain of 32 buffers
   that matches it to `clk`, so on-chip variation on that chain adds to the
   crossing's skew.
+- `flow/scripts/cluster_trunk.tcl` repeats the delay loop of
+  `flow/scripts/clock_balance.tcl`, because every tile stage stamps the
+  latter and an edit would route the tile again; they are to be merged when
+  the tile is next rebuilt.
+- The tile ECO stage fixed hold and most slew on its one complete run but
+  left setup 15 ps worse (run *tile ECO 1*), and it is not in the chain.
 - CI takes 21 to 37 minutes, over its 20-minute aim.
 
 ## Documents
