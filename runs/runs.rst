@@ -172,11 +172,11 @@ tiles.
      - 174,297
      - *Cluster route 3*
    * - tile ECO 1
-     - 2c23f20 (an earlier state of its ECO script)
+     - d0645b0
      - ECO on the routed tile, outside the chain
-     - -99.8
-     - -40,800
-     - +8.8
+     - -64.1
+     - -26,840
+     - -2.5
      - n/a
      - 6 router markers
      - n/a

@@ -19,30 +19,35 @@ Steiner trees from placement, with the wire capacitance scaled by 1.25 to match 
 the tie cells' constant nets are released for ``repair_design``; and every net whose pins
 changed or moved loses its wires and is routed again.
 
-One complete run of the rewritten stage (eight threads, 47 minutes, 20 router iterations) gave:
+The last complete run, on the committed script (eight threads, 43 minutes, 1,398 nets rerouted,
+no global-route overflow), gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure, freshly extracted
      - Before
      - After
    * - setup WNS at SS
      - -85.3 ps
-     - -99.8 ps
+     - -64.1 ps
    * - setup TNS at SS
      - -41.1 ns
-     - -40.8 ns
+     - -26.8 ns
    * - hold WNS at FF
      - -2.2 ps
-     - +8.8 ps
-   * - pins over the slew limit
-     - 343
-     - 43
+     - -2.5 ps
+   * - pins over the slew limit (worst)
+     - 343 (656 ps)
+     - 42 (377 ps)
    * - router markers
      - 6
      - 6 (the bank pins of run *tile route 2*)
 
-Hold and slew improved, and setup got worse. The script was still being changed when it was
-committed, and the committed text has not completed a run of its own, so these figures are those
-of an earlier state of it. Neither sign-off nor the final stage has read the ECO's database.
+Setup repair sizes, swaps threshold and swaps pins only, because in an earlier run one buffer
+that it added took a register file endpoint from -28 to -100 ps once routed (that run ended at
+-99.8 ps setup and +8.8 ps hold). The repair judged its own result at -31.8 ps setup and +10.0 ps
+hold on its estimates, so the estimate of the changed nets is optimistic. The worst hold path
+after the ECO has no changed cell and lost about 12 ps to rerouting, and the stage does not check
+hold again after routing. Neither sign-off nor the final stage has read the ECO's database, and
+``flow/scripts/eco_extract.tcl`` is not yet part of the stage's stamp.

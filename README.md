@@ -129,8 +129,9 @@ Known weaknesses:
   `flow/scripts/clock_balance.tcl`, because every tile stage stamps the
   latter and an edit would route the tile again; they are to be merged when
   the tile is next rebuilt.
-- The tile ECO stage fixed hold and most slew on its one complete run but
-  left setup 15 ps worse (run *tile ECO 1*), and it is not in the chain.
+- The tile ECO stage took setup from -85.3 to -64.1 ps and slew misses from
+  343 to 42 pins, but left hold at -2.5 ps (run *tile ECO 1*), and it is not
+  in the chain.
 - CI takes 21 to 37 minutes, over its 20-minute aim.
 
 ## Documents
