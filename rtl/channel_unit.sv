@@ -150,9 +150,19 @@ module channel_unit (
         end
     end
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check the credit and claim rules
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (send_credit_total <= 4'(SEND_CREDITS)) else $error("channel_unit: send credit count above six");
             assert (!(issue_push && (send_count == 3'd0))) else $error("channel_unit: push without a send credit");
             assert (!(issue_pop && !recv_ready)) else $error("channel_unit: pop issued while recv_ready is low");

@@ -783,9 +783,19 @@ module fetch_issue #(
         end
     end
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check the issue invariants
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(window_q[1].valid && !window_q[0].valid)) else $error("fetch_issue: window has a hole");
             assert (!(issue_push && !send_ready)) else $error("fetch_issue: push issued without send_ready");
             assert (!(issue_pop && !recv_ready)) else $error("fetch_issue: pop issued without recv_ready");

@@ -560,9 +560,19 @@ module int_pipe (
     assign load_reg = wb_vector_reg;
     assign load_data = wb_data;
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check that issue kept memory instructions apart
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(go && (ex_load || ex_store || ex_vector_memory) && (sequence_left != 3'd0))) else $error("int_pipe: memory instruction while the vector sequencer runs");
         end
     end

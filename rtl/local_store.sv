@@ -250,9 +250,19 @@ module local_store (
         .bist_fail      (bist_fail)
     );
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check the issue rules around a partial store
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(merge_write && lsu_request)) else $error("local_store: LSU access in the write cycle of a partial store");
             assert (!(merge_read && lsu_request && (lsu_write || lsu_partial))) else $error("local_store: store one cycle after a partial store");
             assert (!(lsu_write && lsu_partial)) else $error("local_store: full and partial write at once");

@@ -37,9 +37,19 @@ module receive_fifo (
         end
     end
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check the occupancy
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(write && !read && (count == 2'd2))) else $error("receive_fifo: overflow");
             assert (!(read && (count == 2'd0))) else $error("receive_fifo: underflow");
         end

@@ -48,9 +48,19 @@ module tile_input_queue (
         end
     end
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check the occupancy
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(arrival_keep && !head_release && (count == 3'(DEPTH)))) else $error("tile_input_queue: overflow");
             assert (!(head_release && (count == 3'd0))) else $error("tile_input_queue: release of an empty queue");
             assert (!(arrival_keep && !arrival_valid)) else $error("tile_input_queue: kept arrival without a flit");

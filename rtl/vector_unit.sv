@@ -414,8 +414,18 @@ module vector_unit #(
     assign lane_hits_move = lane_write && move_write_enable && lane_write_address == move_write_address;
     assign lane_hits_load = lane_write && load_write && lane_write_address == load_reg;
 
+    // Checks start after the first reset
+    // Before it, rst_n and the registers hold power-on values: the tile's rst_n comes from a cluster
+    // register that takes its reset value only at the first clock edge.
+    logic reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(vr1_lane && group_active))
                 else $error("lane operation issued while the lanes are busy");
             assert (!(s0_issue && s1_issue && s1_op == OP_MOVE))

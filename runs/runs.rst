@@ -231,6 +231,16 @@ tiles.
      - see the record
      - 174,324
      - *Cluster sign-off 2*
+   * - cluster gatesim 1
+     - child of 01d3f30
+     - ``signoff --only gatesim`` on the netlists of cluster route 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Cluster gate-level simulation 1*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -30,19 +30,22 @@ tiles' GDS. Its full `signoff` run (run *cluster sign-off 2*) passes
 equivalence, bench, coverage, mutants, structure, crossings, placement, grid,
 macros, LVS, power, IR drop, routing, parasitics, corners, clocks, constraints
 and electrical; slack misses by 33 ps,
-all on the reset and scan ports' budgets, and its gate-level simulation stops
-at the first clock edge on a tile assertion during reset (see *Known
-weaknesses*). Its DRC finds no class beyond a stock block's in 450 windows.
+all on the reset and scan ports' budgets, and its gate-level simulation stopped
+at the first clock edge on a tile assertion during reset; with the tile
+assertions waiting for a first reset, all 22 of its runs pass on the same
+netlists (run *cluster gatesim 1*). Its DRC finds no class beyond a stock block's in 450 windows.
 The run's verdict was SIGNOFF FAIL only because `signoff/pending` still held
 rows for IR drop, DRC, electrical and the record, which then passed and were
-removed; with them gone, the cluster is OPEN on slack, gate-level simulation
-and levels (the tile is OPEN). Flat timing across both levels shows only
+removed; with them gone, the cluster is OPEN on slack and levels (the tile is OPEN). Flat timing across both levels shows only
 the tile's own misses, and the flat gate-level BIST passes all 64 banks on the
 final netlists. Every check still open is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
-report, a review case or a failing test.
+report, a review case or a failing test. One change since: the tile
+assertions wait for a first reset, for the gate-level simulation that
+failed in run *cluster sign-off 2* (record *Cluster gate-level simulation 1*);
+it changes no gate.
 
 ## Targets
 
@@ -104,7 +107,7 @@ Open: the tile's six router markers (a gap between stacked banks needs a new
 floorplan), its setup (-85 ps), hold (-2 ps) and slew on extracted wires,
 which its ECO stage did not close; the tile tree's latency over its 200 ps
 budget; tile utilization below 56%; the cluster's setup misses on the reset
-and scan ports' budgets and its gate-level simulation (both below); the
+and scan ports' budgets (below); the
 cluster's levels check, which waits for the tile to pass.
 `signoff/pending` lists each row.
 
@@ -122,11 +125,9 @@ Known weaknesses:
   random or all-ones values. Each tile's `rst_n` is the output of the
   cluster's tile reset register (`tile_reset`), which has a synchronous reset,
   so at the first `clk` edge it still holds its power-on value and may read
-  1, while the tiles' own assertions trust `rst_n` from that edge. Every test
-  stops there on such an assertion. The RTL bench starts its registers at
-  zero and does not see it. A reset that reaches the tiles together with
-  `rst_n`, or assertions that wait for a first reset, would remove it; both
-  are RTL changes after the freeze.
+  1. The tiles' assertions now wait for a first reset (`reset_seen`); the
+  tile's registers still hold power-on values for that one edge, which no
+  output shows, since the tiles are held in reset from the second edge.
 - `rst_n` and the scan ports reach the far tiles and the switch's FIFOs over
   up to 400 um of spine in the half period that the functional mode gives
   them, and miss by up to 33 ps at sign-off; the tile's view times its scan
