@@ -118,3 +118,185 @@ proc size_clock_gates {master_name} {
   }
   puts "Clock gates sized to $master_name: $gates"
 }
+
+# Remove the tree builder's delay buffers
+# The builder's latency balancer names them delaybuf_<n>_<clock>, inside the hierarchy too. Each one's
+# loads move to the net that drives it, and the buffer and its output net are deleted.
+proc remove_builder_delay_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)delaybuf_[0-9]+_} [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [llength $buffers]
+}
+
+# Move every other load of a clock net onto the output of one buffer on it
+# The trees below then share the path to that buffer's output, and the timer removes the clock
+# reconvergence pessimism of the shared part from paths between them.
+proc share_clock_trunk {net trunk} {
+  set trunk_net [[$trunk findITerm Y] getNet]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk} {
+      $iterm disconnect
+      $iterm connect $trunk_net
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Put one buffer on the wire from the clock port to a tree's root buffer
+# It stands halfway along the straight line from the port to the root buffer, and detailed placement
+# moves it to the nearest legal site.
+proc clock_trunk_buffer {root master_name name} {
+  set port [lindex [[[$root findITerm A] getNet] getBTerms] 0]
+  if {$port eq ""} {
+    error "no port on the net ahead of [$root getName]"
+  }
+  set box [$port getBBox]
+  lassign [$root getLocation] x y
+  set buffer [insert_clock_delay $root [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [expr {(([$box xMin] + [$box xMax]) / 2 + $x) / 2}] \
+    [expr {(([$box yMin] + [$box yMax]) / 2 + $y) / 2}]
+  return $buffer
+}
+
+# Clock pins of the registers below a clock net, through buffers, inverters and clock gates
+proc clock_registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend pins $iterm
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend pins {*}[clock_registers_below [$term getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean slow-corner clock arrival at a list of register clock pins
+proc mean_register_arrival {iterms} {
+  set values {}
+  foreach iterm $iterms {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && [string is double $arrival]} {
+      lappend values $arrival
+    }
+  }
+  return [mean_of $values]
+}
+
+# Delay each branch until its registers' mean arrival meets a group's mean before balancing
+# Each top is balanced on its own, since one count of buffers for all would leave the spread between
+# branches as it is. The first round adds one buffer to every branch more than two steps early and
+# measures the mean delay of a buffer. Later rounds add the nearest whole number of buffers to each
+# branch, so that a branch ends within half a buffer of the target. With from_below set they add only
+# whole buffers that fit, so that no branch passes the target.
+proc balance_clock_branches {tops target_group master_name step max_rounds {from_below 0}} {
+  set master [[ord::get_db] findMaster $master_name]
+  set below [dict create]
+  foreach top $tops {
+    dict set below $top [clock_registers_below [clock_output_net $top]]
+  }
+  set buffer_delay 0.0
+  set added [dict create]
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    if {$round == 0} {
+      set target [mean_of [dict get [clock_group_arrivals] $target_group]]
+    }
+    set offsets [dict create]
+    set gains {}
+    foreach top $tops {
+      if {[llength [dict get $below $top]] == 0} {
+        continue
+      }
+      set offset [expr {$target - [mean_register_arrival [dict get $below $top]]}]
+      dict set offsets $top $offset
+      if {[dict exists $added $top]} {
+        lappend gains [expr {([dict get $added $top offset] - $offset) / [dict get $added $top count]}]
+      }
+    }
+    if {[llength $gains] > 0} {
+      set buffer_delay [mean_of $gains]
+    }
+    set values [dict values $offsets]
+    puts [format "Branch round %d: %d branches %.1f to %.1f ps ahead of %s at %.1f ps, %.1f ps a buffer" \
+      $round [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      $target_group $target $buffer_delay]
+    set added [dict create]
+    dict for {top offset} $offsets {
+      if {$buffer_delay > 0} {
+        set count [expr {int(floor($offset / $buffer_delay + ($from_below ? 0.0 : 0.5)))}]
+      } else {
+        set count [expr {$offset >= 2 * $step ? 1 : 0}]
+      }
+      if {$offset < $step || $count < 1} {
+        continue
+      }
+      for {set i 0} {$i < $count} {incr i} {
+        insert_clock_delay $top $master [$top getName]_delay${round}_$i
+      }
+      dict set added $top [dict create offset $offset count $count]
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+  }
+}
+
+# Output net of a clock buffer or clock gate
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Buffers that drive clock gates, one entry each
+proc clock_gate_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}

@@ -44,7 +44,27 @@ detailed_placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels \
+  -clustering_unbalance_ratio $::env(CTS_UNBALANCE_RATIO) \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Take out the builder's delay buffers
+# The builder pads each gate branch and the register tree's trunk by its placement-time estimate.
+# On routed wires the padded register-file rows came 10 to 36 ps late, and the trunk pads made 58 ps
+# of the registers' insertion delay. The gate branches are balanced by measurement further down.
+puts "Builder delay buffers removed: [remove_builder_delay_buffers]"
+
+# One trunk for both trees
+# The builder roots the gates' tree and the registers' tree apart at the port, so paths between
+# them get no clock reconvergence pessimism removal and lost about 40 ps to the 5% derate. One
+# buffer halfway from the port to the register tree's root now drives both trees' roots. The gated
+# rows sit a gate and its row tree below the gates' tree, so the gates' root is not put below the
+# register tree's root, which would make them another buffer later.
+set register_root [clock_tree_tops $root_net other]
+if {[llength $register_root] != 1} {
+  error "expected one register tree on [$root_net getName], found [llength $register_root]"
+}
+set trunk [clock_trunk_buffer $register_root $::env(CTS_ROOT_BUF) clkbuf_trunk_[$root_net getName]]
+puts "Trees moved onto [$trunk getName]: [share_clock_trunk $root_net $trunk]"
 
 # Nets of the ungated tree
 # Walk from the root net through buffers only, so that no bank lands behind a clock gate. A buffer
@@ -83,8 +103,13 @@ puts "Ungated tree: [llength $tree_nets] nets, [dict size $leaf_buffers] leaf bu
 # registers on it. Its own buffer hangs BANK_TAP_LEVELS levels above the leaf, so that the bank is
 # clocked ahead of the registers beside it, which its input hold needs. The buffer stands 2.5 um into
 # the core from the bank's clock pin.
+# The banks of one side that share a tap net hang on one column buffer beside the tap net's driver,
+# so that the tap net carries one short wire per column instead of a long wire per bank. Seven banks
+# on one level-1 net made the registers below it 24 ps later than those on the other one.
 set dbu [$block getDbUnitsPerMicron]
 set core [ord::get_db_core]
+set bank_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set columns [dict create]
 foreach iterm $bank_clocks {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -113,9 +138,26 @@ foreach iterm $bank_clocks {
     set tap [[$driver findITerm A] getNet]
   }
   set bank [$iterm getInst]
+  set side [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? "west" : "east"}]
+  if {![dict exists $columns [$tap getName],$side]} {
+    set name bank_column_[dict size $columns]_$side
+    set column [odb::dbInst_create $block $bank_master ${name}_clkbuf]
+    [$column findITerm A] connect $tap
+    set column_net [odb::dbNet_create $block ${name}_clk]
+    $column_net setSigType CLOCK
+    [$column findITerm Y] connect $column_net
+    foreach term [$tap getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] column_x column_y
+      }
+    }
+    $column setLocation $column_x $column_y
+    $column setPlacementStatus PLACED
+    dict set columns [$tap getName],$side $column_net
+  }
   set name [string map {\\ "" [ _ ] _ . _ / _} [$bank getName]]_clkbuf
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]] $name]
-  [$buffer findITerm A] connect $tap
+  set buffer [odb::dbInst_create $block $bank_master $name]
+  [$buffer findITerm A] connect [dict get $columns [$tap getName],$side]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -127,15 +169,23 @@ foreach iterm $bank_clocks {
     [expr {$best_distance / double($dbu)}] [$best getName]]
 }
 
-# Balance the gated branches
-# The builder puts the clock gates on a tree of their own and balances it against the registers'
-# tree by estimate, which leaves the gated rows early. Delay buffers ahead of the gates' tree move
-# the gates and their rows later together, until both register groups have the same mean arrival.
-set gate_tree_tops [clock_tree_tops $root_net gate]
-puts "Gate tree tops: [lmap inst $gate_tree_tops {$inst getName}]"
+# Balance the gated rows
+# Without the builder's pads the means of the gate branches spread over 39 ps. Delay buffers ahead of
+# each buffer that drives clock gates move those gates and their rows later together, until the
+# branch's registers meet the gated registers' mean arrival as it was before balancing.
+detailed_placement
 set_propagated_clock [all_clocks]
-balance_clock_groups $gate_tree_tops ungated_registers gated_registers $::env(CTS_DELAY_BUF) \
-  $::env(CTS_BALANCE_STEP) 8
+balance_clock_branches [clock_gate_drivers] gated_registers $::env(CTS_DELAY_BUF) $::env(CTS_BALANCE_STEP) 8
+
+# Balance the ungated registers
+# The gated registers sit a gate and its row tree below the gates' tree, 22 ps behind the ungated
+# ones. The input ports' budgets count from the registers' mean arrival, so the early ungated
+# registers lost the difference on every path from a port: 400 such endpoints held 5.8 ns of the
+# 5.9 ns of setup TNS after repair. Delay buffers ahead of the register tree's root bring the
+# ungated registers up to the gated mean from below, and no further: every ps that they come later
+# costs the paths from ungated registers to the gates' enables as much. Two buffers (29 ps, 7 ps
+# past the gated mean) took the worst setup slack before repair from -68 to -99 ps.
+balance_clock_branches $register_root gated_registers $::env(CTS_DELAY_BUF) $::env(CTS_BALANCE_STEP) 8 1
 detailed_placement
 
 # Time the built tree

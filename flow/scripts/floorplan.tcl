@@ -33,7 +33,10 @@ set bank_width [ord::dbu_to_microns [$master getWidth]]
 set bank_height [ord::dbu_to_microns [$master getHeight]]
 # Snap the stack down to the M4 track pitch, so that the bank pins sit on tracks.
 set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-set stack_bottom [expr {floor(($core_top - 4 * $bank_height) / $pitch + 1e-6) * $pitch}]
+# Stacked banks stand BANK_GAP apart: the lowest pin of a bank lies 0.048 um from its edge, and the
+# abutting bank's M4 obstruction asks for the wide-metal spacing of 0.072 um.
+set gap $::env(BANK_GAP)
+set stack_bottom [expr {floor(($core_top - 4 * $bank_height - 3 * $gap) / $pitch + 1e-6) * $pitch}]
 if {$stack_bottom < $::env(SPINE_BAND_HEIGHT)} {
   error "the spine band is $stack_bottom um, less than $::env(SPINE_BAND_HEIGHT) um: raise TILE_HEIGHT"
 }
@@ -41,7 +44,7 @@ foreach entry $banks {
   lassign $entry name inst
   set index [lsearch -exact -index 0 $banks $name]
   set row [expr {$index % 4}]
-  set y [expr {$stack_bottom + $row * $bank_height}]
+  set y [expr {$stack_bottom + $row * ($bank_height + $gap)}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list 0 $y] -orientation MY
   } else {

@@ -17,6 +17,17 @@ proc legalize {} {
 }
 set_propagated_clock [all_clocks]
 
+# Setup, then hold repair on global-route parasitics; the changed nets are routed incrementally.
+proc repair_timing_on_routes {congestion_report} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $congestion_report
+  check_placement -verbose
+}
+
 # Routing layers and capacity
 # Set here rather than for the placer, which would read the reserve as cell inflation.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -62,13 +73,7 @@ repair_design
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
-check_placement -verbose
+repair_timing_on_routes $report_dir/5_1_congestion_repair_timing.rpt
 
 # Route every net again
 # Incremental routing is not timing-weighted, and after repair it had detoured the clock trunks
@@ -76,6 +81,18 @@ check_placement -verbose
 grt::clear_route_guides
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_congestion_final.rpt \
   -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -resistance_aware
+
+# Repair on the final routes
+# The fresh routes are not those that repair saw. In a tile trial with the reworked clock tree, setup
+# went from -34 ps after repair to -130 ps on the fresh routes, through bank address nets that
+# now ran longer. A last setup and hold repair on the routes that go to the detailed router makes
+# few changes, so their incremental routing leaves the other nets as they are.
+estimate_parasitics -global_routing
+puts "Timing on the final routes before the last repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+repair_timing_on_routes $report_dir/5_1_congestion_last_repair.rpt
 
 # Antennas
 # The platform's technology LEF has no antenna rules, so both commands are expected to find nothing.

@@ -10,6 +10,9 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export TILE_WIDTH = 113.4
 export TILE_HEIGHT = 185.22
 export SPINE_BAND_HEIGHT = 16.5
+# Gap between stacked banks, one M4 pitch, so that a bank's lowest pin keeps the wide-metal spacing
+# to the bank below (run tile route 2 left six router markers there)
+export BANK_GAP = 0.048
 export BANK_MASTER = fakeram_256x64
 export BANK_PIN_HALO = 2.0
 export BANK_EDGE_HALO = 1.08

@@ -9,13 +9,18 @@ TILE_CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 TILE_CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
 TILE_CTS_CLUSTER_SIZE = 20
 TILE_CTS_CLUSTER_DIAMETER = 50
-# The clock gates drive a 32-bit row each, and the gated rows are delayed in steps of one buffer to
-# the ungated registers' mean arrival.
+# Largest share of sinks on one side of an H-tree branch. At the builder's 0.6 the register tree's
+# level-3 buffers drove 7 to 19 leaf buffers, and their registers' means spread over 23 ps; at 0.5
+# they drive 12 or 13, spread over 11 ps.
+TILE_CTS_UNBALANCE_RATIO = 0.5
+# The clock gates drive a 32-bit row each, and each branch of gates is delayed in steps of one
+# buffer to the gated registers' mean arrival.
 TILE_CTS_GATE_MASTER = ICGx4_ASAP7_75t_SL
 TILE_CTS_DELAY_BUF = BUFx4f_ASAP7_75t_SL
 TILE_CTS_BALANCE_STEP = 6
-# Banks are clocked from two levels above the leaf buffers, ahead of the registers around them.
-TILE_BANK_TAP_LEVELS = 2
+# Banks are clocked from the register tree's root net, three levels above the leaf buffers, ahead of
+# the registers around them. At two levels seven of the eight banks hung on one level-1 net.
+TILE_BANK_TAP_LEVELS = 3
 
 # Hold margin over the SDC's uncertainty
 # Flat timing found hold inside a block 4 to 6 ps worse than alone, so 10 ps stays in hand.
@@ -60,7 +65,8 @@ tile_CTS_SETTINGS = CTS_WIRE_LAYER='$(TILE_CTS_WIRE_LAYER)' CTS_BUF_LIST='$(TILE
   CTS_ROOT_BUF='$(TILE_CTS_ROOT_BUF)' CTS_CLUSTER_SIZE='$(TILE_CTS_CLUSTER_SIZE)' \
   CTS_CLUSTER_DIAMETER='$(TILE_CTS_CLUSTER_DIAMETER)' BANK_TAP_LEVELS='$(TILE_BANK_TAP_LEVELS)' \
   CTS_GATE_MASTER='$(TILE_CTS_GATE_MASTER)' CTS_DELAY_BUF='$(TILE_CTS_DELAY_BUF)' \
-  CTS_BALANCE_STEP='$(TILE_CTS_BALANCE_STEP)' CTS_HOLD_MARGIN='$(TILE_HOLD_MARGIN)'
+  CTS_BALANCE_STEP='$(TILE_CTS_BALANCE_STEP)' CTS_HOLD_MARGIN='$(TILE_HOLD_MARGIN)' \
+  CTS_UNBALANCE_RATIO='$(TILE_CTS_UNBALANCE_RATIO)'
 tile_GRT_SETTINGS = GRT_LAYER_ADJUSTMENT='$(TILE_GRT_LAYER_ADJUSTMENT)' GRT_HOLD_MARGIN='$(TILE_HOLD_MARGIN)' \
   GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)'
 tile_DRT_SETTINGS = DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)'
