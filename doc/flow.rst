@@ -167,6 +167,10 @@ Tile floorplan
 The tile is a rectangle of 113.400 x 185.220 um. The eight banks of 16.72 x 42.0 um stand in two
 columns of four, flush with the east and west edges and with the north edge of the core. The east
 column is in R0 and the west column in MY, so that every bank's pins face the central logic column.
+Stacked banks stand one M4 pitch (0.048 um) apart (``BANK_GAP``): a bank's lowest read-data pin lies
+0.048 um from its edge, and with the banks abutted the router left six M4 spacing markers there
+against the bank below, whose obstruction asks for the wide-metal spacing of 0.072 um (run *tile
+route 2*).
 The band of 16.9 um between the banks and the south edge is free of banks and holds the channel
 unit. The south edge is the spine edge in every copy, because the cluster places its south row MX.
 
@@ -200,6 +204,12 @@ stack and lets two tile rows and a 30 um spine fit a 400 um cluster (the cluster
 area: 20,900 um2 / 184.68 um of core height gives 113.4 um (2,100 sites), and four tiles with three
 12 um channels take 490 um of a 500 um cluster. The core is inset by one row at the south and north
 edges, so that the outer rails are whole.
+
+The routed tile fills about 49% of its free area, against the 56% planned: its cells came to about
+7,240 um2 (sign-off's placement check on run *tile route 3*) against the 8,144 um2 planned, and
+the free area to 14,612 um2 against 14,543. Outlines of 102.6 um and 105.3 um, which would give
+about 57% and 55%, overflowed in global routing over the vector register file (record *Tile route
+3*), so the width stays at 113.4 um.
 
 Each bank's halo is 2.0 um wide on its pin edge, where the read muxes and about five hold buffers
 for each bank input sit, and 1.08 um (four rows) deep toward the band. The floorplan cuts the rows
@@ -301,24 +311,42 @@ Clock tree
 The tree is built with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), since the
 platform's estimate of 51 ohm/um is well above M5's 19, and with ``BUFx12f`` and a ``BUFx16f`` root in
 SLVT. The tree builder treats the clock gates as macro sinks: it builds one tree to the 118 gates and
-one to the 1,968 ungated registers, and balances the two with delay buffers of its own. Its dummy
-loads are left out, because it picks them from the fast corner's libraries and then finds no layout
-for them (CTS-0118).
+one to the 1,968 ungated registers. Its dummy loads are left out, because it picks them from the fast
+corner's libraries and then finds no layout for them (CTS-0118). Each H-tree branch may hold at most
+half of its sinks plus the builder's margin (``-clustering_unbalance_ratio 0.5``): at the builder's
+0.6 the register tree's level-3 buffers drove 7 to 19 leaf buffers, and their registers' means
+spread over 23 ps.
 
 The RTL's clock gates are the kit's smallest (``ICGx1``), and each drives a 32-bit register row.
 Before the tree is built every gate is sized to ``ICGx4`` (SLVT), which clocks its row about 20 ps
-sooner, so the gate sits later in the tree and its enable path gains as much. After the tree, the
-stage compares the mean clock arrival of the gated and the ungated registers and puts ``BUFx4f``
-delay buffers ahead of the gates' tree until the two agree within 6 ps. The procedures are in
-``flow/scripts/clock_balance.tcl``, and ``flow/scripts/clock_groups.tcl`` prints the arrival of each
-sink group (ungated and gated registers, gates, banks) at every stage.
+sooner, so the gate sits later in the tree and its enable path gains as much.
+
+The builder balances its two trees with delay buffers of its own, by its placement-time estimate.
+On routed wires (run *tile route 2*) the register-file rows behind those buffers came 10 to 36 ps
+late, and the pads ahead of both trees made 58 to 65 ps of the registers' insertion delay. So the
+stage then reshapes the tree, with the procedures of ``flow/scripts/clock_balance.tcl``:
+
+- the builder's delay buffers are deleted and their loads moved to their drivers' nets;
+- both trees' roots move onto one ``BUFx16f`` halfway from the port to the register tree's root.
+  The builder roots the two trees apart at the port, so paths between gated and ungated registers
+  shared no clock path, got no clock reconvergence pessimism removal, and lost about 40 ps to the
+  5% derate;
+- each buffer that drives clock gates gets ``BUFx4f`` delay buffers ahead of it, as many as bring
+  its gated registers' mean arrival within half a buffer of the mean of all gated registers, by
+  measurement in rounds;
+- the register tree's root is delayed the same way, from below, to the gated registers' mean.
+
+``flow/scripts/clock_groups.tcl`` prints the arrival of each sink group (ungated and gated
+registers, gates, banks) at every stage.
 
 The banks are taken off the clock before the tree is built, since the builder would give them a
 macro tree of their own, clocked apart from the registers. Afterwards each bank gets a ``BUFx12f``
-of its own, 2.5 um from its clock pin, driven from two levels above the nearest leaf buffer of the
-ungated tree (``BANK_TAP_LEVELS``), so that the bank is clocked 20 to 30 ps ahead of the registers
-around it, which its input hold needs. A bank's clock pin loads as much as 40 flops, so banks hung
-straight on a tree net slowed that net's edge for its registers by about 130 ps.
+of its own, 2.5 um from its clock pin, fed from a column buffer for its side beside the driver of a
+net three levels above the nearest leaf buffer of the ungated tree (``BANK_TAP_LEVELS``), so that
+the bank is clocked 20 to 30 ps ahead of the registers around it, which its input hold needs. A
+bank's clock pin loads as much as 40 flops, so banks hung straight on a tree net slowed that net's
+edge for its registers by about 130 ps; and at two levels up, seven of the eight banks hung on one
+level-1 net, which made the registers below it 24 ps later than those on the other.
 
 After the tree, the stage sets ``::clock_tree_built`` and reads the SDC again, so that the port
 budgets count from the registers' mean clock arrival. The later stages set it before loading.
@@ -338,7 +366,10 @@ Without a timing weight the router detoured the clock trunks around congestion, 
 their length, which added 70 ps of latency and 60 ps of spread between the tree and global routing.
 Global routing therefore runs with ``-critical_nets_percentage 30 -resistance_aware``. Repair on
 global routes reroutes its changes incrementally, and that reroute is not timing-weighted, so the
-stage ends by routing every net afresh with the same options.
+stage then routes every net afresh with the same options. The fresh routes are not those that repair
+saw: in a trial of the reworked tree, setup went from -34 ps after repair to -130 ps on them, through
+bank address nets that now ran longer. So the stage ends with one more setup and hold repair on the
+fresh routes, whose few changes are routed incrementally.
 
 The platform's technology LEF has no antenna rules, so ``repair_antennas`` and ``check_antennas``
 find nothing, and sign-off does not judge antennas on ASAP7 either.
@@ -363,13 +394,13 @@ capacitance, then setup by sizing, threshold and pin swaps, then hold, with the 
 estimated from placement. It legalizes only the new and changed cells, takes the wires off every
 net whose pins changed or moved, and routes them again. Each level's ``route.mk`` names the
 database that the pin stage reads (``tile_ROUTED``, ``cluster_ROUTED``): the cluster's chain takes
-the ECO's result, and the tile's chain keeps the detailed route, because neither ECO run on the
-tile closed it (runs *tile ECO 1* and *tile ECO 2*).
+the ECO's result, and the tile's chain keeps the detailed route, because no ECO run on the tile
+closed it (runs *tile ECO 1* to *tile ECO 3*).
 
 Status
 ~~~~~~
 
-Run *tile route 2* took the tile to a GDS. The figures are at the slow corner
+Run *tile route 3* took the tile to a GDS. The figures are at the slow corner
 for setup and the fast one for hold.
 
 .. list-table::
@@ -378,19 +409,19 @@ for setup and the fast one for hold.
    * - Stage
      - Result
    * - clock tree, after repair
-     - setup WNS -28.5 ps, hold WNS +7.7 ps; 2,323 hold buffers; 12,825 um2, 61%
-   * - global route, routed afresh after repair
-     - no overflow; registers at 257 to 307 ps; setup WNS -39.4 ps, hold WNS -4.0 ps
+     - setup WNS -22.1 ps, hold WNS +4.2 ps; 2,469 hold buffers; 12,867 um2, 61%
+   * - global route, after the last repair on the fresh routes
+     - no overflow; registers at 221 to 271 ps; setup WNS -35.6 ps, hold WNS +10.0 ps
    * - detailed route
-     - 546,455 um of wire, 753,044 vias, 6 router markers (M4 spacing at bank pins)
+     - 542,419 um of wire, 751,119 vias, no router marker
    * - final, extracted
-     - setup WNS -85.3 ps, TNS -41.1 ns; hold WNS -2.2 ps; 12,894 um2, 62%
+     - setup WNS -72.8 ps, TNS -33.2 ns; hold WNS -4.6 ps; 270 pins over the slew limit; 12,929
+       um2, 62%
 
-The six markers sit where the wire to a bank's lowest read-data pin passes
-the bank below it; a gap between stacked banks needs a new floorplan. The ECO
-stage took setup to -64.1 ps with hold at -2.5 ps (run *tile ECO 1*), and to
--142.4 ps with hold met (run *tile ECO 2*), so the tile's chain does not take
-it.
+The ECO stage on this tile stopped in detailed routing on a pin without an access point (run *tile
+ECO 3*), so the tile's chain keeps the detailed route. Earlier ECO runs on the tile of run *tile
+route 2* took setup to -64.1 ps with hold at -2.5 ps (run *tile ECO 1*), and to -142.4 ps with
+hold met (run *tile ECO 2*).
 
 Tile abstract
 -------------

@@ -241,6 +241,86 @@ tiles.
      - n/a
      - n/a
      - *Cluster gate-level simulation 1*
+   * - tile route 3, clock tree
+     - 7d17d0d (RTL of 6fa32e4)
+     - clock tree and repair
+     - -22.1
+     - -857
+     - +4.23
+     - n/a
+     - n/a
+     - 12,867
+     - *Tile route 3*
+   * - tile route 3, global route
+     - 7d17d0d
+     - global route, repaired, routed afresh, repaired again
+     - -35.6
+     - -2,766
+     - +10.0
+     - 0
+     - n/a
+     - 12,929
+     - *Tile route 3*
+   * - tile width 102.6 um
+     - 7d17d0d, ``TILE_WIDTH`` 102.6, ``PLACE_DENSITY`` 0.65
+     - global route (failed, GRT-0116)
+     - -20.3 (tree)
+     - -807 (tree)
+     - +6.17 (tree)
+     - 34
+     - n/a
+     - 12,908
+     - *Tile route 3*
+   * - tile width 105.3 um
+     - 7d17d0d, ``TILE_WIDTH`` 105.3
+     - global route (stopped, not converging)
+     - -20.1 (tree)
+     - -1,073 (tree)
+     - +6.78 (tree)
+     - 111 gcells at iteration 25
+     - n/a
+     - 12,838
+     - *Tile route 3*
+   * - tile route 3, final
+     - 7d17d0d
+     - detailed route and final, extracted
+     - -72.8
+     - -33,199
+     - -4.55
+     - 0
+     - 0 router markers
+     - 12,929
+     - *Tile route 3*
+   * - tile ECO 3
+     - 7d17d0d
+     - ECO stopped in detailed routing (DRT-1231)
+     - -49.8 (estimate)
+     - -6,558 (estimate)
+     - +10.0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - *Tile ECO 3*
+   * - tile sign-off 3
+     - 7d17d0d
+     - full sign-off run on the final tile of tile route 3
+     - -72.8
+     - -28,340
+     - -4.6
+     - n/a
+     - 0 router markers; no deck class beyond stock in 46 of 228 windows
+     - 12,858
+     - *Tile route 3*
+   * - cluster slack analysis 1
+     - 01d3f30 (databases of cluster route 4)
+     - analysis of the sign-off misses
+     - -33.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Cluster slack analysis 1*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

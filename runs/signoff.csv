@@ -33,15 +33,15 @@ tile,bench_switch_latency_cycles,5
 tile,bench_tile_stream_flits_per_cycle,1
 tile,bench_window_end_ns,10675.5
 tile,bench_window_start_ns,9856.77
-tile,cell_area_um2,7205.71
+tile,cell_area_um2,7240.56
 tile,core_area_um2,20942.7
 tile,die_area_um2,21003.9
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.0022
+tile,hold_slack_ns,-0.004555
 tile,period_ns,1.06666
-tile,power_mw,39.9915
-tile,setup_slack_ns,-0.085308
-tile,synth_cells,45744
+tile,power_mw,39.8987
+tile,setup_slack_ns,-0.072772
+tile,synth_cells,46233
 tile,timed_endpoints,28400
-tile,wire_length_um,546456
+tile,wire_length_um,542419

@@ -29,10 +29,11 @@ CLUSTER_DRT_END_ITERATION = 30
 CLUSTER_ECO_MAX_UTILIZATION = 90
 
 # Slew and capacitance margins of the ECO's repair, in percent of the limits
-# At a 20% slew margin (run cluster route 4) the repair buffered nets that met the 320 ps limit on
-# the extraction: a 277 ps reset net in the switch and a 249 um scan-out net. The new buffers took
-# 64 reset paths from +2.8 to -33.2 ps and scan_out[6] from +59.8 to -23.1 ps at sign-off. A 5%
-# margin leaves such nets alone and still covers the estimate of the nets that the ECO changes.
+# At a 20% slew margin (run cluster route 4, record Cluster slack analysis 1) the repair buffered
+# nets that met the 320 ps limit on the extraction: a 277 ps reset net in the switch and a 249 um
+# scan-out net. The new buffers took 64 reset paths from +2.8 to -33.2 ps and scan_out[6] from
+# +59.8 to -23.1 ps at sign-off. A 5% margin leaves such nets alone and still covers the estimate
+# of the nets that the ECO changes.
 CLUSTER_ECO_SLEW_MARGIN = 5
 CLUSTER_ECO_CAP_MARGIN = 10
 
