@@ -25,10 +25,15 @@ the repository; its lines:
 Repair itself went as in run *tile ECO 1* (setup by sizing, threshold and pin swaps: 190 cells
 resized, 129 pin swaps; 150 hold buffers; 63 slew buffers), and legalization placed every cell
 (largest move 4.1 um). The detailed router then found no access point on the scan-enable pin of a
-receive-FIFO flop, and the stage stopped with no database written. The cause was not looked into
-in this run. One guess, not checked: legalization moved the flop or its neighbour so that the pin
-lies under a routed shape or a supply via that the router keeps.
+receive-FIFO flop, and the stage stopped with no database written.
+
+A first look at the stage's saved global-route database against the detailed route: the flop
+(``SDFHx1``, R0 at 55.782, 13.770 um; its ``SE`` pin has an M2 shape 0.036 to 0.054 um above the
+cell's lower edge, 0.027 um from the M2 VSS rail) did not move. Within 2 um, the ECO swapped two
+cells in the row below from L to SL threshold (``_803_``, ``_814_``) and put three hold buffers in the
+rows above and below (``hold12208``, ``hold12227``, ``hold12256``). Which of these took the pin's
+access was not found.
 
 The tile's chain keeps the detailed route (``tile_ROUTED`` in ``flow/tile/route.mk``), as after
-runs *tile ECO 1* and *tile ECO 2*. Open: find which shape blocks the pin, and either keep
-legalization off such sites or let the router take the wires of the moved cells' neighbours too.
+runs *tile ECO 1* and *tile ECO 2*. Open: find which change takes the pin's access, and keep
+the ECO from making it.

@@ -142,7 +142,8 @@ Known weaknesses:
   drives 32 flops spread over up to 72 um. Its clock pin is narrowed after
   routing, because `pins.tcl` still places it two minimum widths wide.
 - The tile's ECO stage stopped in detailed routing on a scan-enable pin with
-  no access point (run *tile ECO 3*); the cause was not looked into.
+  no access point (run *tile ECO 3*); the flop did not move, and which
+  nearby change took its access was not found.
 - The cluster's `cfg_clk` reaches its registers through a chain of 32 buffers
   that matches it to `clk`, so on-chip variation on that chain adds to the
   crossing's skew.
