@@ -196,7 +196,7 @@ $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v b
 endef
 
 $(eval $(call route_stages,tile,cts,))
-$(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS) $(FLOW_SCRIPTS)/cluster_trunk.tcl))
+$(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS) $(FLOW_SCRIPTS)/cluster_trunk.tcl $(FLOW_SCRIPTS)/reset_tree.tcl))
 
 # Routed tile picture
 # M2 to M5 are drawn, without the M6 straps and the cells' own layers, so that the routes show.

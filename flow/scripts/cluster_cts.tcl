@@ -209,6 +209,16 @@ report_tns
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Rebuild the reset trees that setup repair left, before hold repair pads them
+# flow/scripts/reset_tree.tcl gives the reason. Legalized and estimated again, so that hold repair times
+# the new buffers where they sit.
+source flow/scripts/reset_tree.tcl
+puts "Reset trees: [rebuild_reset_tree {rst_n cfg_rst_n}] cells added"
+source flow/scripts/join_regions.tcl
+detailed_placement -max_displacement {4000 800}
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # Legalize inside the regions

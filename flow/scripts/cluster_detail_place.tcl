@@ -2,6 +2,56 @@
 
 source flow/scripts/load.tcl
 
+# Size the scan inputs' repeater chains to the east tiles for their route
+# The scan_in ports at the west edge reach the east tiles over about 465 um: an input buffer, then
+# repair_design's long-wire repeaters, BUFx16f about every 110 um, which the router puts on M6. In run
+# cluster sign-off 2 these ports missed setup by up to 13.7 ps before any ECO (record Cluster slack
+# analysis 1). On M6 a BUFx12f is faster than a BUFx16f, whose larger input capacitance slows the stage
+# before it. Repair never sizes a buffer down and times these nets on average RC, so the chains are
+# sized here and set don't-touch, which keeps the clock-tree, route and ECO repair off them. Chains to
+# the middle tiles (about 340 um) passed and are left to repair.
+set scan_chain_buffer BUFx12f_ASAP7_75t_SL
+set scan_chain_min_length 400.0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} {
+    continue
+  }
+  # The port's chain: buffers with one load each, up to the first load that is not a buffer
+  set chain {}
+  set net [$bterm getNet]
+  while {1} {
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1} {
+      set sink ""
+      break
+    }
+    set sink [lindex $sinks 0]
+    set cell [sta::find_liberty_cell [[[$sink getInst] getMaster] getName]]
+    if {$cell eq "NULL" || $cell eq "" || ![$cell is_buffer]} {
+      break
+    }
+    lappend chain [$sink getInst]
+    set net [[[$sink getInst] findITerm Y] getNet]
+  }
+  if {$sink eq "" || [llength $chain] == 0} {
+    continue
+  }
+  lassign [[[lindex $chain 0] findITerm A] getAvgXY] ok x0 y0
+  lassign [$sink getAvgXY] ok x1 y1
+  set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  if {$length < $scan_chain_min_length} {
+    continue
+  }
+  foreach inst $chain {
+    if {[[$inst getMaster] getName] ne $scan_chain_buffer} {
+      replace_cell [$inst getName] $scan_chain_buffer
+    }
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts [format "scan chain %s: %d buffers over %.0f um to %s/%s, sized %s and set dont_touch" [$bterm getName] \
+    [llength $chain] $length [[$sink getInst] getName] [[$sink getMTerm] getName] $scan_chain_buffer]
+}
+
 source flow/scripts/join_regions.tcl
 
 # Legalize
