@@ -146,3 +146,17 @@ skew 51 ps at SS; gate-level simulation, LVS, equivalence and coverage pass; mut
 of 20. The project's own checks on the final tile: SLVT 23.4% of 49,457 cells (``make check-vt``),
 utilization 49.6% (``make check-utilization``), both scan chains of 3,342 flops shift (``make
 check-scan``).
+
+Rebuild from a clean build folder
+---------------------------------
+
+The build folder was lost with its machine, so the tile was built again from the committed files
+of commit cd557c5 (its tile scripts and RTL are those of commits 7d17d0d and 6fa32e4) with
+``make tile-final NUM_CORES=8``, ``make tile-abstract NUM_CORES=8`` and ``make tile-image``, in
+3 hours 5 minutes from synthesis to the views. Every figure above came out again to the last digit:
+setup -22.07 ps and hold +4.23 ps after the tree; -35.57 ps, TNS -2.77 ns and +10.00 ps after the
+last repair on global routes; detailed routing with the same violation counts by iteration, ending
+with none; and on the final database setup -72.77 ps, TNS -33.20 ns and hold -4.55 ps. The routed
+picture (``make tile-image``) is the same file, byte for byte, as ``doc/images/tile_routed.png``. The
+final stage ran at eight threads here and at six in the first build, with the same result. Run
+*tile sign-off 3* was not repeated on the rebuilt tile.

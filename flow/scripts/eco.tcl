@@ -255,6 +255,243 @@ foreach net $edge_nets {
 }
 puts "Routed nets ending on a box edge over a pin: [llength $edge_nets]"
 
+# Take the wires off the routed nets that meet a pin away from its access points
+# Each later pass of the router moves its boxes by whole gcells (the second by 2, the third by 5, and
+# the passes over stubborn markers put boxes anywhere on the gcell grid), and a box that holds a routed
+# wire's end on a pin must also hold one of that pin's access points, or the router stops (DRT-1231).
+# The check above only covers the first pass's edges. In run tile ECO 3 the full route's wire of net639
+# ends at x 57.000 um, on a gcell line that is an edge of the third pass's boxes, on the M2 of
+# tail_data[60]$_DFFE_PP_/SE but 3 nm east of the pin's easternmost access point (56.997 um). The
+# ECO's own markers within the margin of the box east of that line (a short of the new hold net
+# net12194 at 61.41, 15.16 um and an end-of-line marker of the rerouted net5966 at 59.28, 17.46 um) made
+# the router open that box, which holds the wire's end but no access point. The ECO moves no cell there
+# and leaves the pin's access points as they were. 19 routed nets of the tile meet a pin in this way.
+# The check here asks, for every routed wire node on a pin, that the node be at one of the pin's access
+# points or share each of its gcells with the pin's preferred access point. The access points are
+# computed on the legalized placement in a session of its own, so that the pins of cells near the ECO's
+# cells are judged on the points that the router will use, and because the router keeps the wires that
+# it read at pin access. Such nets are routed again with the ECO's.
+proc gcell_span {lines v} {
+  # Indices of the gcells whose closed span holds coordinate v
+  set lo 0
+  set hi [expr {[llength $lines] - 2}]
+  while {$lo < $hi} {
+    set mid [expr {($lo + $hi + 1) / 2}]
+    if {[lindex $lines $mid] <= $v} {
+      set lo $mid
+    } else {
+      set hi [expr {$mid - 1}]
+    }
+  }
+  set cells [list $lo]
+  if {$lo > 0 && [lindex $lines $lo] == $v} {
+    lappend cells [expr {$lo - 1}]
+  }
+  return $cells
+}
+
+proc pin_shapes {iterm} {
+  # The pin's routing-layer shapes as {layer xMin yMin xMax yMax}, placed
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] ox oy
+  set orient [$inst getOrient]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      switch $orient {
+        R0 {set r [list $x0 $y0 $x1 $y1]}
+        MX {set r [list $x0 [expr {-$y1}] $x1 [expr {-$y0}]]}
+        MY {set r [list [expr {-$x1}] $y0 [expr {-$x0}] $y1]}
+        R180 {set r [list [expr {-$x1}] [expr {-$y1}] [expr {-$x0}] [expr {-$y0}]]}
+        default {error "orientation $orient of [$inst getName]"}
+      }
+      lassign $r x0 y0 x1 y1
+      lappend shapes [list [$layer getName] [expr {$x0 + $ox}] [expr {$y0 + $oy}] [expr {$x1 + $ox}] [expr {$y1 + $oy}]]
+    }
+  }
+  return $shapes
+}
+
+proc wire_nodes {net} {
+  # Path points of the net's wire on their layers, and via centres on both layers of the via
+  set nodes {}
+  set path_iter [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_iter begin [$net getWire]
+  while {[$path_iter getNextPath $path]} {
+    set point [$path cget -point]
+    lappend nodes [list [[$path cget -layer] getName] [$point getX] [$point getY]]
+    while {[$path_iter getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend nodes [list [[$via getBottomLayer] getName] $x $y] [list [[$via getTopLayer] getName] $x $y]
+      } else {
+        set point [$path_shape cget -point]
+        lappend nodes [list [[$path_shape cget -layer] getName] [$point getX] [$point getY]]
+      }
+    }
+  }
+  return [lsort -unique $nodes]
+}
+
+proc nets_off_access_points {block} {
+  # Routed nets with a wire node on one of their pins that is neither at one of the pin's access
+  # points nor in a gcell with its preferred access point, each as {net {pin layer x y points} ...}.
+  # Tcl sees the access points of each master pin, for all kinds of cell together, so those that lie
+  # on the placed pin stand for the pin's own.
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [concat [$grid getGridX] [$die xMax]]
+  set ys [concat [$grid getGridY] [$die yMax]]
+  set master_points [dict create]
+  foreach ap [$block getAccessPoints] {
+    set mpin [$ap getMPin]
+    if {$mpin ne "NULL"} {
+      dict lappend master_points $mpin [$ap getPoint]
+    }
+  }
+  set result {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] lx ly
+      set preferred {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lassign [$ap getPoint] x y
+        lappend preferred [list [expr {$x + $lx}] [expr {$y + $ly}]]
+      }
+      if {[llength $preferred] == 0} {
+        continue
+      }
+      set shapes [pin_shapes $iterm]
+      set points {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        if {![dict exists $master_points $mpin]} {
+          continue
+        }
+        foreach point [dict get $master_points $mpin] {
+          lassign $point x y
+          set x [expr {$x + $lx}]
+          set y [expr {$y + $ly}]
+          foreach shape $shapes {
+            lassign $shape layer x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+              dict set points "$x $y" 1
+              break
+            }
+          }
+        }
+      }
+      lappend pins [list $iterm $shapes $points $preferred]
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set off {}
+    foreach node [wire_nodes $net] {
+      lassign $node layer x y
+      foreach pin $pins {
+        lassign $pin iterm shapes points preferred
+        if {[dict exists $points "$x $y"]} {
+          continue
+        }
+        set on_pin 0
+        foreach shape $shapes {
+          lassign $shape shape_layer x0 y0 x1 y1
+          if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set on_pin 1
+            break
+          }
+        }
+        if {!$on_pin} {
+          continue
+        }
+        # A worker box is a block of whole gcells, so each gcell that holds the node needs the point.
+        foreach i [gcell_span $xs $x] {
+          foreach j [gcell_span $ys $y] {
+            set found 0
+            foreach point $preferred {
+              lassign $point px py
+              if {$px >= [lindex $xs $i] && $px <= [lindex $xs [expr {$i + 1}]]
+                  && $py >= [lindex $ys $j] && $py <= [lindex $ys [expr {$j + 1}]]} {
+                set found 1
+                break
+              }
+            }
+            if {!$found} {
+              lappend off [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $layer $x $y $preferred]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $off] > 0} {
+      lappend result [list [$net getName] [lsort -unique $off]]
+    }
+  }
+  return $result
+}
+
+set access_db $report_dir/5_3_eco_access.odb
+set access_script $report_dir/5_3_eco_access.tcl
+set access_report $report_dir/5_3_eco_access.rpt
+write_db $access_db
+set file [open $access_script w]
+puts $file "source \$::env(FLOW_VARS)"
+puts $file [list read_db $access_db]
+puts $file [list set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
+puts $file [list set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
+puts $file "pin_access"
+foreach name {gcell_span pin_shapes wire_nodes nets_off_access_points} {
+  puts $file [list proc $name [info args $name] [info body $name]]
+}
+puts $file "set report \[open [list $access_report] w\]"
+puts $file {foreach entry [nets_off_access_points [ord::get_db_block]] {puts $report $entry}}
+puts $file {close $report}
+close $file
+puts "Computing pin access on the legalized placement in a separate session"
+exec openroad -exit -no_init -threads [ord::thread_count] $access_script >@ stdout 2>@ stderr
+set file [open $access_report]
+set access_entries [split [string trim [read $file]] "\n"]
+close $file
+set access_nets 0
+foreach entry $access_entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry name off
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::eco_nets $name 1
+  if {[incr access_nets] <= 20} {
+    foreach item $off {
+      lassign $item pin layer x y points
+      puts "  $name: $pin on $layer at ($x $y), preferred access point at $points"
+    }
+  }
+}
+file delete $access_db
+puts "Routed nets meeting a pin away from its access point: $access_nets (all in $access_report)"
+
 set eco_net_count 0
 foreach name [dict keys $::eco_nets] {
   if {[$block findNet $name] ne "NULL"} {
