@@ -392,10 +392,13 @@ The ECO stage (``flow/scripts/eco.tcl``, ``make tile-eco`` or ``make cluster-eco
 routed database in a session of its own (``flow/scripts/eco_extract.tcl``), repairs slew and
 capacitance, then setup by sizing, threshold and pin swaps, then hold, with the changed nets
 estimated from placement. It legalizes only the new and changed cells, takes the wires off every
-net whose pins changed or moved, and routes them again. Each level's ``route.mk`` names the
+net whose pins changed or moved, and routes them again. Before routing, it also takes the wires
+off routed nets that end on a router box edge over a pin, or that meet a cell pin away from its
+access points, which pin access is run for in a session of its own; either kind stopped the router
+with DRT-1231 (runs *tile ECO 3* and *tile ECO 4*). Each level's ``route.mk`` names the
 database that the pin stage reads (``tile_ROUTED``, ``cluster_ROUTED``): the cluster's chain takes
 the ECO's result, and the tile's chain keeps the detailed route, because no ECO run on the tile
-closed it (runs *tile ECO 1* to *tile ECO 3*).
+closed it (runs *tile ECO 1* to *tile ECO 4*).
 
 Status
 ~~~~~~
@@ -419,7 +422,9 @@ for setup and the fast one for hold.
        um2, 62%
 
 The ECO stage on this tile stopped in detailed routing on a pin without an access point (run *tile
-ECO 3*), so the tile's chain keeps the detailed route. Earlier ECO runs on the tile of run *tile
+ECO 3*). With the access check it routes with no marker, meets hold (+9.4 ps) and leaves 89 slew
+pins, but setup falls to -85.8 ps (run *tile ECO 4*), so the tile's chain keeps the detailed route.
+The same figures came out of a rebuild from a clean build folder (record *Tile route 3*). Earlier ECO runs on the tile of run *tile
 route 2* took setup to -64.1 ps with hold at -2.5 ps (run *tile ECO 1*), and to -142.4 ps with
 hold met (run *tile ECO 2*).
 

@@ -321,6 +321,46 @@ tiles.
      - n/a
      - n/a
      - *Cluster slack analysis 1*
+   * - tile route 3, rebuilt
+     - cd557c5 (tile scripts of 7d17d0d, RTL of 6fa32e4)
+     - final, from a clean build folder on a new machine
+     - -72.8
+     - -33,199
+     - -4.55
+     - 0
+     - 0 router markers
+     - 12,929
+     - *Tile route 3*, section *Rebuild from a clean build folder*
+   * - tile global route and extraction 1
+     - cd557c5 (databases of tile route 3, rebuilt)
+     - analysis of the loss after global routing
+     - +2.8 / -72.8 (worst path)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Tile global route and extraction 1*
+   * - tile ECO 4
+     - b05d41c (``eco.tcl``; run by hand at four threads)
+     - ECO routed, extracted
+     - -85.8
+     - -37,882
+     - +9.44
+     - n/a
+     - 0 router markers
+     - n/a
+     - *Tile ECO 4*
+   * - tile route 4 (trial, not taken)
+     - cd557c5 with uncommitted global-route changes (record)
+     - global route, repaired, routed afresh, repaired again
+     - -201.2 (estimate times 1.1); -149.6 (times 1.0)
+     - -7,686; -4,011
+     - +19.0; +18.2
+     - 0
+     - n/a
+     - 13,234
+     - *Tile route 4*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

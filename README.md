@@ -25,26 +25,47 @@ clocked at 221 to 271 ps on global routes instead of 257 to 307 ps. Its full
 `signoff` run (run *tile sign-off 3*) gives SIGNOFF OPEN: 26 checks pass,
 and slack (setup -72.8 ps at SS, hold -4.6 ps at FF) and electrical (270
 pins over the slew limit at SS, in the vector register file) are open. The
-ECO stage did not finish on this tile (run *tile ECO 3*), so the tile's chain
-keeps the detailed route.
+ECO stage now finishes on this tile with no router marker, but leaves setup
+at -85.8 ps (run *tile ECO 4*), so the tile's chain keeps the detailed route.
 
-The cluster has not yet been rebuilt on that tile. Its figures are from run
-*cluster route 4* and its full `signoff` run (run *cluster sign-off 2*), both
-on the tile of run *tile route 2*: it routes with no overflow and no router
-marker, goes through the ECO stage, and passes every check but slack (33 ps
-short, on the reset and scan ports' budgets), gate-level simulation and
-levels. The gate-level simulation stopped at the first clock edge on a tile
-assertion during reset; with the tile assertions waiting for a first reset,
-all 22 of its runs pass on the same netlists (run *cluster gatesim 1*). Of
-its slack misses, 64 reset paths and the `scan_out` miss came from buffers
-that the cluster's ECO put on nets that met the slew limit; its slew margin
-is now 5% (commit 7d17d0d), not yet run. The other eight reset paths (register
-block, worst -21.1 ps, behind one low-leakage buffer) and three `scan_in`
-paths (worst -13.7 ps, 465 um from the west ports) are not from the margin.
-Flat timing across both levels shows only the tile's own misses, and the flat
-gate-level BIST passes all 64 banks on the final netlists. Every check still
-open is listed in `signoff/pending`. `make` at this commit builds the cluster
-on the tile of run *tile route 3*, which no run has yet done.
+The build folder was lost with its machine. On a new machine `make` built the
+tile again from the committed files (commit cd557c5) and every figure of run
+*tile route 3* came out the same to the last digit, the routed picture byte
+for byte (record *Tile route 3*, section *Rebuild from a clean build
+folder*). An analysis of that tile (record *Tile global route and extraction
+1*) found that the 270 slew pins were already over on the final global
+routes, where the last repair pass did setup and hold only, and that the
+worst setup path loses 62 of its 85 ps at the far end of one long
+read-address net. A trial that repaired slew and capacitance in that pass too,
+with margins, on an estimate whose wire capacitance was scaled to the
+extraction, and hold to 20 ps (run *tile route 4*, to global route only)
+came out worse: setup -149.6 ps against -35.6 ps on the same estimate, 68
+slew pins against 59, through a long detour of the incremental routing. It
+was not taken; the committed scripts build the tile of run *tile route 3*.
+
+The cluster has not yet been rebuilt on the tile of run *tile route 3*. Its
+figures are from run *cluster route 4* and its full `signoff` run (run
+*cluster sign-off 2*), both on the tile of run *tile route 2*: it routes with
+no overflow and no router marker, goes through the ECO stage, and passes
+every check but slack (33 ps short, on the reset and scan ports' budgets),
+gate-level simulation and levels. The gate-level simulation stopped at the
+first clock edge on a tile assertion during reset; with the tile assertions
+waiting for a first reset, all 22 of its runs pass on the same netlists (run
+*cluster gatesim 1*). Of its slack misses, 64 reset paths and the `scan_out`
+miss came from buffers that the cluster's ECO put on nets that met the slew
+limit; its slew margin is now 5% (commit 7d17d0d). The other eight reset
+paths (register block, worst -21.1 ps, behind one low-leakage buffer) and
+three `scan_in` paths (worst -13.7 ps, 465 um from the west ports) are not
+from the margin: the clock-tree stage now rebuilds the reset trees by
+location after setup repair, and the placement stage sizes the long
+`scan_in` repeater chains for M6 and keeps repair off them (commit cd557c5).
+These three cluster changes ran without error on a trial placement of the
+cluster and have not yet been measured on the real one: a cluster rebuild on
+the rebuilt tile was started and stopped in its floorplan stage, to give its
+cores to run *tile route 4*, since a changed tile rebuilds the cluster from
+its floorplan. Flat timing across both levels shows only the tile's own
+misses, and the flat gate-level BIST passes all 64 banks on the final
+netlists. Every check still open is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -107,8 +128,8 @@ checks for SLVT share, utilization, four-state reset, scan shift and flat
 gate-level BIST, and the scripts for flat timing and the IR-drop sum.
 
 Open: the tile's setup (-73 ps), hold (-5 ps) and slew on extracted wires,
-which its ECO stage did not close (it stopped in detailed routing in run
-*tile ECO 3*); the tile tree's spread over its 20 ps band; tile utilization
+which its ECO stage does not close (it now routes with no marker, but leaves
+setup at -85.8 ps, run *tile ECO 4*); the tile tree's spread over its 20 ps band; tile utilization
 below 56%, where narrower outlines did not route; the cluster's rebuild on
 the tile of run *tile route 3*, and its setup misses on the reset and scan
 ports' budgets (below); the cluster's levels check, which waits for the tile
@@ -141,9 +162,9 @@ Known weaknesses:
   (run *tile route 3*), against a 20 ps band: a register-file half-row's gate
   drives 32 flops spread over up to 72 um. Its clock pin is narrowed after
   routing, because `pins.tcl` still places it two minimum widths wide.
-- The tile's ECO stage stopped in detailed routing on a scan-enable pin with
-  no access point (run *tile ECO 3*); the flop did not move, and which
-  nearby change took its access was not found.
+- The ECO stage reroutes routed nets that meet a cell pin away from its
+  access points (run *tile ECO 4*); it does not check top-level ports, and
+  its own routing may leave such wire ends too.
 - The cluster's `cfg_clk` reaches its registers through a chain of 32 buffers
   that matches it to `clk`, so on-chip variation on that chain adds to the
   crossing's skew.
@@ -154,7 +175,9 @@ Known weaknesses:
 - The ECO stage estimates the nets that it changes from placement, which is
   optimistic: on the tile, setup went from -85.3 to -64.1 ps with hold at
   -2.5 ps (run *tile ECO 1*), and to -142.4 ps with hold met once slew margins
-  made `repair_design` build a wide buffer tree (run *tile ECO 2*); on the
+  made `repair_design` build a wide buffer tree (run *tile ECO 2*), and to
+  -85.8 ps with hold met and 89 slew pins left on the rebuilt tile of run
+  *tile route 3* (run *tile ECO 4*); on the
   cluster it cleared 67 slew misses but, at a 20% slew margin, buffered nets
   that met the limit and took 64 reset paths from +2.8 to -33.2 ps and
   `scan_out[6]` from +59.8 to -23.1 ps (run *cluster sign-off 2*, record
