@@ -59,8 +59,9 @@ three `scan_in` paths (worst -13.7 ps, 465 um from the west ports) are not
 from the margin: the clock-tree stage now rebuilds the reset trees by
 location after setup repair, and the placement stage sizes the long
 `scan_in` repeater chains for M6 and keeps repair off them (commit cd557c5).
-These three cluster changes ran without error on a trial placement of the
-cluster and have not yet been measured on the real one: a cluster rebuild on
+The two new scripts ran without error on a trial placement of the cluster
+(on a tile abstract written from the tile's floorplan); none of the three
+changes has been measured on the real cluster yet: a cluster rebuild on
 the rebuilt tile was started and stopped in its floorplan stage, to give its
 cores to run *tile route 4*, since a changed tile rebuilds the cluster from
 its floorplan. Flat timing across both levels shows only the tile's own
