@@ -195,7 +195,7 @@ $(1)-eco: build/$(1)/5_3_eco.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.def build/$(1)/6_final.spef
 endef
 
-$(eval $(call route_stages,tile,cts,))
+$(eval $(call route_stages,tile,cts,$(FLOW_SCRIPTS)/reset_tree.tcl))
 $(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS) $(FLOW_SCRIPTS)/cluster_trunk.tcl $(FLOW_SCRIPTS)/reset_tree.tcl))
 
 # Routed tile picture

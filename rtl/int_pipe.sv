@@ -419,8 +419,11 @@ module int_pipe (
     end
 
     // Read the next vector store word one cycle ahead of its MA
+    // store_reg selects without ex_kill: issue never puts a vector store in EX while the
+    // sequencer runs (asserted below), so where store_read is set the two selects agree, and the
+    // late kill stays off the register file's read port.
     assign store_read = (go && ex_vector_store) || ((sequence_left != 3'd0) && sequence_store);
-    assign store_reg = (go && ex_vector_store) ? ex_rd : sequence_reg;
+    assign store_reg = (ex_valid && ex_vector_store) ? ex_rd : sequence_reg;
 
     // Drive the bank request for MA from registers
     always_ff @(posedge clk) begin
@@ -574,6 +577,7 @@ module int_pipe (
     always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
             assert (!(go && (ex_load || ex_store || ex_vector_memory) && (sequence_left != 3'd0))) else $error("int_pipe: memory instruction while the vector sequencer runs");
+            assert (!(ex_valid && ex_vector_store && (sequence_left != 3'd0))) else $error("int_pipe: vector store in EX, killed or not, while the vector sequencer runs");
         end
     end
 

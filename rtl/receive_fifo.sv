@@ -13,17 +13,20 @@ module receive_fifo (
     logic [63:0] tail_data;
 
     // Keep the head in the first entry
+    // An entry that is free after this cycle takes write_data whether or not write is set: only
+    // count says what is held. write comes from the link late in the cycle, and as a load enable
+    // of 128 data bits it missed setup in the routed tile.
     always_ff @(posedge clk) begin
         if (read && (count == 2'd2)) begin
             head_data <= tail_data;
-        end else if (write && ((count == 2'd0) || ((count == 2'd1) && read))) begin
+        end else if ((count == 2'd0) || ((count == 2'd1) && read)) begin
             head_data <= write_data;
         end
     end
 
     // Fill the second entry behind a head that stays
     always_ff @(posedge clk) begin
-        if (write && (((count == 2'd1) && !read) || ((count == 2'd2) && read))) begin
+        if (((count == 2'd1) && !read) || ((count == 2'd2) && read)) begin
             tail_data <= write_data;
         end
     end

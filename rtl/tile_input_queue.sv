@@ -22,9 +22,12 @@ module tile_input_queue (
 
     // Write an arrival behind the last entry that stays
     // A flit that bypasses into the receive FIFO is written here too but not counted; that entry is free anyway.
+    // The first free entry takes arrival_flit in every cycle, with or without an arrival: only
+    // arrival_keep counts it. arrival_valid comes from the link late in the cycle, and as a
+    // select of 432 flit bits it missed setup in the routed tile.
     always_comb begin
         for (int slot = 0; slot < DEPTH; slot++) begin
-            write_here[slot] = arrival_valid && (head_release ? (count == 3'(slot + 1)) : (count == 3'(slot)));
+            write_here[slot] = head_release ? (count == 3'(slot + 1)) : (count == 3'(slot));
         end
     end
 

@@ -1,54 +1,44 @@
 // Vector register file
 
-module vector_regfile (
-    input  logic        clk,
-    input  logic        scan_en,
+module vector_regfile #(
+    parameter int ROWS = 30
+) (
+    input  logic            clk,
+    input  logic            scan_en,
 
-    input  logic [4:0]  read0_address,
-    output logic [63:0] read0_data,
-    input  logic [4:0]  read1_address,
-    output logic [63:0] read1_data,
-    input  logic [4:0]  read2_address,
-    output logic [63:0] read2_data,
-    input  logic [4:0]  read3_address,
-    output logic [63:0] read3_data,
-    input  logic [4:0]  read4_address,
-    output logic [63:0] read4_data,
+    // One-hot row selects; all zero reads 0
+    input  logic [ROWS-1:0] read0_select,
+    output logic [63:0]     read0_data,
+    input  logic [ROWS-1:0] read1_select,
+    output logic [63:0]     read1_data,
+    input  logic [ROWS-1:0] read2_select,
+    output logic [63:0]     read2_data,
+    input  logic [ROWS-1:0] read3_select,
+    output logic [63:0]     read3_data,
+    input  logic [ROWS-1:0] read4_select,
+    output logic [63:0]     read4_data,
 
-    input  logic [1:0]  lane_write_enable,
-    input  logic [4:0]  lane_write_address,
-    input  logic [63:0] lane_write_data,
-    input  logic        move_write_enable,
-    input  logic [4:0]  move_write_address,
-    input  logic [63:0] move_write_data,
-    input  logic        load_write_enable,
-    input  logic [4:0]  load_write_address,
-    input  logic [63:0] load_write_data
+    input  logic [1:0]      lane_write_enable,
+    input  logic [4:0]      lane_write_address,
+    input  logic [63:0]     lane_write_data,
+    input  logic            move_write_enable,
+    input  logic [4:0]      move_write_address,
+    input  logic [63:0]     move_write_data,
+    input  logic            load_write_enable,
+    input  logic [4:0]      load_write_address,
+    input  logic [63:0]     load_write_data
 );
 
-    localparam int ROWS = 30;
-
     logic [ROWS-1:0][63:0] storage;
-
-    logic [ROWS-1:0] read0_select;
-    logic [ROWS-1:0] read1_select;
-    logic [ROWS-1:0] read2_select;
-    logic [ROWS-1:0] read3_select;
-    logic [ROWS-1:0] read4_select;
 
     logic [ROWS-1:0] lane_hit;
     logic [ROWS-1:0] move_hit;
     logic [ROWS-1:0] load_hit;
 
-    // Decode read and write addresses
-    // v30 and v31 have no row, so their selects are all zero and a read of them gives 0.
+    // Decode the write addresses
+    // v30 and v31 have no row, so a write to them hits none.
     always_comb begin
         for (int row = 0; row < ROWS; row++) begin
-            read0_select[row] = read0_address == 5'(row);
-            read1_select[row] = read1_address == 5'(row);
-            read2_select[row] = read2_address == 5'(row);
-            read3_select[row] = read3_address == 5'(row);
-            read4_select[row] = read4_address == 5'(row);
             lane_hit[row] = lane_write_address == 5'(row);
             move_hit[row] = move_write_enable && move_write_address == 5'(row);
             load_hit[row] = load_write_enable && load_write_address == 5'(row);

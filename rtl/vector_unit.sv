@@ -51,6 +51,25 @@ module vector_unit #(
     localparam logic [2:0] OP_LESS_EQUAL = 3'd5;
     localparam logic [4:0] RECEIVE_REGISTER = 5'd30;
     localparam logic [4:0] SEND_REGISTER = 5'd31;
+    localparam int ROWS = 30;
+
+    // One-hot row select of a register number
+    // v30 and v31 have no row, so their select is all zero and a read of them gives 0.
+    function automatic logic [ROWS-1:0] row_select(input logic [4:0] register);
+        row_select = '0;
+        for (int row = 0; row < ROWS; row++) begin
+            row_select[row] = register == 5'(row);
+        end
+    endfunction
+
+    // Move a select to the other register of its pair
+    // The row of the pair is kept and the low bit of the register number becomes pair_bit.
+    function automatic logic [ROWS-1:0] pair_select(input logic [ROWS-1:0] select, input logic pair_bit);
+        for (int pair = 0; pair < ROWS / 2; pair++) begin
+            pair_select[2*pair] = (select[2*pair] || select[2*pair+1]) && !pair_bit;
+            pair_select[2*pair+1] = (select[2*pair] || select[2*pair+1]) && pair_bit;
+        end
+    endfunction
 
     // Issue registers (c0 into VR)
     logic       vr1_move;
@@ -58,15 +77,15 @@ module vector_unit #(
     logic       vr0_move;
     logic [4:0] move1_vd;
     logic [4:0] move0_vd;
-    logic [4:0] move0_vs1;
+    logic [ROWS-1:0] move0_select;
     logic       move0_pop;
     logic       pop_a;
     logic       pop_b;
-    logic [4:0] read0_address;
-    logic [4:0] read1_address;
-    logic [4:0] read2_address;
-    logic [4:0] read3_address;
-    logic [4:0] read4_address;
+    logic [ROWS-1:0] read0_select;
+    logic [ROWS-1:0] read1_select;
+    logic [ROWS-1:0] read2_select;
+    logic [ROWS-1:0] read3_select;
+    logic [ROWS-1:0] read4_select;
 
     logic       lane_mac;
     logic       lane_compare;
@@ -101,30 +120,33 @@ module vector_unit #(
         end
     end
 
-    // Register the read addresses for VR
+    // Register the read selects for VR
     // Every source register is read in the first VR cycle, and only the accumulator is read
     // group by group. A younger vmv.v.v can write the second register of a source pair at the
     // end of c1, so a later read of that register would see the new value.
     // Port 0 reads vs1, port 1 vs2 of a MAC or vs2 + 1, port 2 the accumulator or vs2, and
     // port 3 vs1 + 1. Only an issue loads them, so the read muxes stay idle in between.
+    // The selects are decoded to one row each in c0, so that a read in VR starts at a register:
+    // decoding a registered address there took about 400 ps of the 1,067 ps cycle in the routed
+    // tile, and read paths into the lanes missed setup.
     always_ff @(posedge clk) begin
         if (s1_issue) begin
             move1_vd <= s1_vd;
             pop_a <= s1_pop && s1_vs1 == RECEIVE_REGISTER;
             pop_b <= s1_pop && s1_vs2 == RECEIVE_REGISTER;
-            read0_address <= s1_vs1;
-            read1_address <= s1_op == OP_MAC ? s1_vs2 : {s1_vs2[4:1], 1'b1};
-            read3_address <= {s1_vs1[4:1], 1'b1};
+            read0_select <= row_select(s1_vs1);
+            read1_select <= row_select(s1_op == OP_MAC ? s1_vs2 : {s1_vs2[4:1], 1'b1});
+            read3_select <= row_select({s1_vs1[4:1], 1'b1});
         end
         if (s0_issue) begin
             move0_vd <= s0_vd;
-            move0_vs1 <= s0_vs1;
+            move0_select <= row_select(s0_vs1);
             move0_pop <= s0_pop;
         end
         if (group_continue) begin
-            read2_address <= {read2_address[4:1], next_pair_bit};
+            read2_select <= pair_select(read2_select, next_pair_bit);
         end else if (s1_lane_issue) begin
-            read2_address <= s1_op == OP_MAC ? s1_vd : s1_vs2;
+            read2_select <= row_select(s1_op == OP_MAC ? s1_vd : s1_vs2);
         end
     end
 
@@ -180,18 +202,20 @@ module vector_unit #(
     logic [4:0]  move_write_address;
     logic [63:0] move_source;
 
-    vector_regfile u_regfile (
+    vector_regfile #(
+        .ROWS (ROWS)
+    ) u_regfile (
         .clk                (clk),
         .scan_en            (scan_en),
-        .read0_address      (read0_address),
+        .read0_select       (read0_select),
         .read0_data         (read0_data),
-        .read1_address      (read1_address),
+        .read1_select       (read1_select),
         .read1_data         (read1_data),
-        .read2_address      (read2_address),
+        .read2_select       (read2_select),
         .read2_data         (read2_data),
-        .read3_address      (read3_address),
+        .read3_select       (read3_select),
         .read3_data         (read3_data),
-        .read4_address      (read4_address),
+        .read4_select       (read4_select),
         .read4_data         (read4_data),
         .lane_write_enable  (lane_write_enable),
         .lane_write_address (lane_write_address),
@@ -206,7 +230,10 @@ module vector_unit #(
 
     // Share port 4 between slot 0 vmv.v.v and vector stores
     // store_reg reaches store_data in the same cycle, as the store sequencer expects.
-    assign read4_address = store_read ? store_reg : move0_vs1;
+    // The two never read in one cycle (asserted below), so the port follows the registered
+    // vr0_move: store_read carries the late ex_kill, which through this select was the routed
+    // tile's worst setup path into the register-file rows.
+    assign read4_select = vr0_move ? move0_select : row_select(store_reg);
     assign store_data = read4_data;
 
     // Move and push in VR

@@ -209,6 +209,17 @@ report_tns
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Rebuild the reset tree that setup repair left, before hold repair pads it
+# In the routed tile of run tile route 3, rst_n reached the fetch unit's registers through a BUFx6f
+# driving 11 loads far apart (175 ps) and a 48-load net (about 100 ps of wire to its last load), and
+# missed setup by 50 ps. flow/scripts/reset_tree.tcl gives the method. Legalized and estimated again,
+# so that hold repair times the new buffers where they sit.
+source flow/scripts/reset_tree.tcl
+puts "Reset tree: [rebuild_reset_tree {rst_n}] cells added"
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # Legalize
