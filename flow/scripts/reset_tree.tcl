@@ -119,6 +119,17 @@ proc reset_tree::pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The timer's instance for a database instance
+# Names with escaped brackets match no pattern, and remove_buffers with an unmatched name removes every
+# buffer in the design, the clock trees too. Commands get the timer's object, found by exact name.
+proc reset_tree::sta_instance {inst} {
+  set found [sta::find_instance [$inst getName]]
+  if {$found eq "NULL" || $found eq ""} {
+    error "reset tree: the timer has no instance [$inst getName]"
+  }
+  return $found
+}
+
 # Remove repair buffers in series: one load, a buffer, within reach of the buffer's own driver
 proc reset_tree::remove_series {port reach} {
   set removed 0
@@ -142,7 +153,12 @@ proc reset_tree::remove_series {port reach} {
     }
     puts [format "reset tree: %s: removed %s (%s), in series ahead of %s, %.1f um from its driver" \
       [$in getName] [$inst getName] [[$inst getMaster] getName] [[$sink getInst] getName] [expr {abs($x - $dx) + abs($y - $dy)}]]
-    remove_buffers [list [$inst getName]]
+    set count_before [llength [[ord::get_db_block] getInsts]]
+    remove_buffers [sta_instance $inst]
+    if {[llength [[ord::get_db_block] getInsts]] != $count_before - 1} {
+      error "reset tree: removing [$inst getName] changed the instance count by\
+        [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]"
+    }
     incr removed
   }
   return $removed
@@ -172,6 +188,9 @@ proc reset_tree::split_nets {port max_loads min_group diameter buffer} {
       set x [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
       set pins [lmap s $group {sta::find_pin [pin_name [lindex $s 0]]}]
+      if {"NULL" in $pins || "" in $pins} {
+        error "reset tree: the timer misses a load pin of $name"
+      }
       while {[$block findInst reset_tree_$count] ne "NULL" || [$block findNet reset_tree_net$count] ne "NULL"} {
         incr count
       }
@@ -227,7 +246,7 @@ proc reset_tree::size_buffers {port min_driver critical} {
   }
   foreach {inst target slack} $swaps {
     set master [[$inst getMaster] getName]
-    replace_cell [$inst getName] $target
+    replace_cell [sta_instance $inst] $target
     puts [format "reset tree: %s: %s %s -> %s (slack %s ps)" [[[$inst findITerm Y] getNet] getName] [$inst getName] \
       $master $target $slack]
   }
