@@ -109,6 +109,9 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# repair_design saw 6 of 63 load pins over the slew limit on one tile's final routes (record Tile setup
+# paths 1), so the count is reported here.
+puts "Pins over the slew limit: [sta::max_slew_violation_count]"
 report_design_area
 
 write_guides $report_dir/5_1_route.guide
