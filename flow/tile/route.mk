@@ -27,8 +27,10 @@ TILE_BANK_TAP_LEVELS = 3
 TILE_HOLD_MARGIN = 10
 
 # Global route
-# Capacity kept free on each layer for the detailed router.
-TILE_GRT_LAYER_ADJUSTMENT = M2 0.45 M3 0.25 M4 0.2 M5 0.2 M6 0.2
+# Capacity kept free on each layer for the detailed router. With the one-hot read selects of the
+# vector register file (record Tile setup paths 1), global routing ended with two gcells over by one
+# track each on M5 over the register file, M5 being 42% used on the whole; M5 and M6 keep 15%.
+TILE_GRT_LAYER_ADJUSTMENT = M2 0.45 M3 0.25 M4 0.2 M5 0.15 M6 0.15
 
 # Share of nets, by slack, that the global router keeps from detours
 TILE_GRT_CRITICAL_NETS = 30
