@@ -33,15 +33,15 @@ tile,bench_switch_latency_cycles,5
 tile,bench_tile_stream_flits_per_cycle,1
 tile,bench_window_end_ns,10675.5
 tile,bench_window_start_ns,9856.77
-tile,cell_area_um2,7240.56
+tile,cell_area_um2,7274.65
 tile,core_area_um2,20942.7
 tile,die_area_um2,21003.9
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.004555
+tile,hold_slack_ns,-0.003569
 tile,period_ns,1.06666
-tile,power_mw,39.8987
-tile,setup_slack_ns,-0.072772
-tile,synth_cells,46233
-tile,timed_endpoints,28400
-tile,wire_length_um,542419
+tile,power_mw,40.7201
+tile,setup_slack_ns,-0.063156
+tile,synth_cells,46314
+tile,timed_endpoints,28860
+tile,wire_length_um,522790

@@ -104,5 +104,6 @@ Changes
 - The tile's clock-tree stage rebuilds the reset tree after setup repair, with the cluster's
   ``rebuild_reset_tree`` (``flow/scripts/reset_tree.tcl``).
 
-The testbench passed on the changed RTL (``signoff run signoff/tile.toml --only lock,design,bench``
-and the cluster's CI set with coverage and mutants; figures in *Runs*).
+On the changed RTL, ``signoff run signoff/tile.toml --only lock,design,bench`` passed, and so did the
+cluster's CI set (lock, design, bench, coverage and mutants). The tile built from them is run *tile
+route 5*.
