@@ -7,13 +7,14 @@ module vector_regfile #(
     input  logic            scan_en,
 
     // One-hot row selects; all zero reads 0
+    // Port 3 reads the odd register of a pair: its select is one-hot by pair.
     input  logic [ROWS-1:0] read0_select,
     output logic [63:0]     read0_data,
     input  logic [ROWS-1:0] read1_select,
     output logic [63:0]     read1_data,
     input  logic [ROWS-1:0] read2_select,
     output logic [63:0]     read2_data,
-    input  logic [ROWS-1:0] read3_select,
+    input  logic [ROWS/2-1:0] read3_select,
     output logic [63:0]     read3_data,
     input  logic [ROWS-1:0] read4_select,
     output logic [63:0]     read4_data,
@@ -56,7 +57,9 @@ module vector_regfile #(
             read0_data = read0_data | ({64{read0_select[row]}} & storage[row]);
             read1_data = read1_data | ({64{read1_select[row]}} & storage[row]);
             read2_data = read2_data | ({64{read2_select[row]}} & storage[row]);
-            read3_data = read3_data | ({64{read3_select[row]}} & storage[row]);
+            if (row % 2 == 1) begin
+                read3_data = read3_data | ({64{read3_select[row / 2]}} & storage[row]);
+            end
             read4_data = read4_data | ({64{read4_select[row]}} & storage[row]);
         end
     end

@@ -62,6 +62,15 @@ module vector_unit #(
         end
     endfunction
 
+    // One-hot pair select of a register number's pair
+    // Pair 15 (v30 and v31) has no rows, so its select is all zero.
+    function automatic logic [ROWS/2-1:0] pair_row_select(input logic [3:0] pair);
+        pair_row_select = '0;
+        for (int index = 0; index < ROWS / 2; index++) begin
+            pair_row_select[index] = pair == 4'(index);
+        end
+    endfunction
+
     // Move a select to the other register of its pair
     // The row of the pair is kept and the low bit of the register number becomes pair_bit.
     function automatic logic [ROWS-1:0] pair_select(input logic [ROWS-1:0] select, input logic pair_bit);
@@ -84,7 +93,7 @@ module vector_unit #(
     logic [ROWS-1:0] read0_select;
     logic [ROWS-1:0] read1_select;
     logic [ROWS-1:0] read2_select;
-    logic [ROWS-1:0] read3_select;
+    logic [ROWS/2-1:0] read3_select;
     logic [ROWS-1:0] read4_select;
 
     logic       lane_mac;
@@ -126,6 +135,10 @@ module vector_unit #(
     // end of c1, so a later read of that register would see the new value.
     // Port 0 reads vs1, port 1 vs2 of a MAC or vs2 + 1, port 2 the accumulator or vs2, and
     // port 3 vs1 + 1. Only an issue loads them, so the read muxes stay idle in between.
+    // Port 3 reads only the odd register of a pair, so it takes a select by pair. A select by
+    // row had 15 bits that were always 0, which synthesis could not take out across the register
+    // file's boundary: one tie cell drove 150 loads of dead read logic, 1.68 ns slew in the routed
+    // tile of run tile route 5.
     // The selects are decoded to one row each in c0, so that a read in VR starts at a register:
     // decoding a registered address there took about 400 ps of the 1,067 ps cycle in the routed
     // tile, and read paths into the lanes missed setup.
@@ -136,7 +149,7 @@ module vector_unit #(
             pop_b <= s1_pop && s1_vs2 == RECEIVE_REGISTER;
             read0_select <= row_select(s1_vs1);
             read1_select <= row_select(s1_op == OP_MAC ? s1_vs2 : {s1_vs2[4:1], 1'b1});
-            read3_select <= row_select({s1_vs1[4:1], 1'b1});
+            read3_select <= pair_row_select(s1_vs1[4:1]);
         end
         if (s0_issue) begin
             move0_vd <= s0_vd;
