@@ -65,8 +65,9 @@ module vector_regfile #(
     end
 
     // Store rows as gated 32-bit halves
-    // The three write ports never hit one half in the same cycle, so the write data is an
-    // AND-OR of the ports and the half's clock is gated off when no port writes it.
+    // The three write ports never hit one half in the same cycle (asserted in the vector unit),
+    // so the write data is a select among the ports and the half's clock is gated off when no
+    // port writes it.
     for (genvar row = 0; row < ROWS; row++) begin : g_row
         for (genvar half = 0; half < 2; half++) begin : g_half
             logic        lane_select;
@@ -78,9 +79,12 @@ module vector_regfile #(
             assign lane_select = lane_hit[row] && lane_write_enable[half];
             assign write_enable = lane_select || move_hit[row] || load_hit[row];
 
-            assign write_data = ({32{lane_select}} & lane_write_data[32*half +: 32])
-                              | ({32{move_hit[row]}} & move_write_data[32*half +: 32])
-                              | ({32{load_hit[row]}} & load_write_data[32*half +: 32]);
+            // The move port comes last and takes no select: its enable carries the late kill
+            // of a branch resolved in EX, which as a select of 64 data bits missed setup in the
+            // routed tile of run tile route 5. A killed move leaves the half's clock gated off.
+            assign write_data = load_hit[row] ? load_write_data[32*half +: 32]
+                              : lane_select ? lane_write_data[32*half +: 32]
+                              : move_write_data[32*half +: 32];
 
             clock_gate u_gate (
                 .clk       (clk),
