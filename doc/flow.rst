@@ -352,13 +352,21 @@ After the tree, the stage sets ``::clock_tree_built`` and reads the SDC again, s
 budgets count from the registers' mean clock arrival. The later stages set it before loading.
 Setup is repaired with the level's ``SETUP_SLACK_MARGIN`` and hold with a margin of 10 ps over the
 SDC's 8 ps uncertainty at both corners (``HOLD_MARGIN`` in ``flow/tile/route.mk``), which leaves
-room for the 4 to 6 ps by which hold inside a block can read worse in flat timing.
+room for the 4 to 6 ps by which hold inside a block can read worse in flat timing. Between the two,
+``rebuild_reset_tree`` (``flow/scripts/reset_tree.tcl``, also used at the cluster) rebuilds the
+``rst_n`` tree that setup repair left: it removes buffers in series, splits nets of more than 16
+loads into groups by location with a ``BUFx6f`` at each group's centroid, and gives buffers that
+drive buffers on near-critical paths at least ``BUFx4f`` in SLVT. It hands the timer's own instance
+objects to ``remove_buffers`` and ``replace_cell``: a name with escaped brackets matches nothing, and
+``remove_buffers`` with no match removes every buffer in the design.
 
 Routing
 ~~~~~~~
 
-Global routing reserves capacity per layer (``GRT_LAYER_ADJUSTMENT``: 0.45 on M2, 0.25 on M3, 0.2
-above) in its own script, so that the placer never reads it. The tree is built without non-default
+Global routing reserves capacity per layer (``GRT_LAYER_ADJUSTMENT``: at the tile 0.45 on M2, 0.25
+on M3, 0.2 on M4 and 0.15 on M5 and M6, where the one-hot read selects of run *tile route 5* left
+two gcells over by one track on M5 at 0.2; at the cluster the same on M2 to M4 and 0.2 on M5 to
+M7) in its own script, so that the placer never reads it. The tree is built without non-default
 rules (``-apply_ndr none``), because global routing overflowed by about 80,000 with the builder's
 double-spacing rule on every tree net. Clock nets route on M4 to M6 and signals on M2 to M6.
 

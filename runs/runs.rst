@@ -361,6 +361,56 @@ tiles.
      - n/a
      - 13,234
      - *Tile route 4*
+   * - tile setup paths 1
+     - cd557c5 (databases of tile route 3, rebuilt)
+     - analysis of the setup misses by start and end
+     - -72.8
+     - -33,199
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Tile setup paths 1*
+   * - tile route 5
+     - 977ba1e
+     - final (extracted, flow's session)
+     - -63.2
+     - -8,362
+     - +5.85
+     - 0
+     - 0 router markers
+     - 12,963
+     - *Tile route 5*
+   * - tile sign-off 5
+     - 977ba1e
+     - full sign-off run on the final tile of tile route 5
+     - -63.2
+     - -8,283
+     - -3.6
+     - n/a
+     - 0 router markers; no deck class beyond stock in 46 of 228 windows
+     - 12,893
+     - *Tile route 5*, section *Sign-off*
+   * - cluster route 5
+     - a16daf6 (tile of tile route 3)
+     - after the ECO stage (its own extraction)
+     - -2.80
+     - -2.8
+     - +9.82
+     - 0
+     - 0 router markers
+     - n/a
+     - *Cluster route 5*
+   * - cluster sign-off 3 (partial)
+     - a16daf6 (databases of cluster route 5)
+     - ``signoff --only slack,electrical,clocks``
+     - -2.8
+     - -2.8
+     - met
+     - n/a
+     - n/a
+     - n/a
+     - *Cluster route 5*, section *Sign-off, in part*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -88,6 +88,17 @@ The reset
 with 11 loads far apart (175 ps) and a ``BUFx6f`` with 48 loads, whose last load was reached with
 about 100 ps of wire.
 
+Slew on global routes
+---------------------
+
+A session at four threads read the global-route database of run *tile route 3* and routed it again
+with the stage's settings (``pin_access``, ``global_route`` with the same layer reserve, critical
+nets and resistance-aware layers). On its estimate 63 pins were over the slew limit at SS, the worst
+``u_vector_unit/u_regfile/_20115_/B`` at 498 ps: an ``AND3x1`` driving 5 loads through 29.3 fF of
+wire. ``repair_design -verbose`` then reported 6 slew violations, put 8 buffers on 6 nets, and left
+45 pins over. The repairer judges far fewer pins than the timer reports; why was not found. The
+global-route stage now prints the timer's count on its final routes.
+
 Changes
 -------
 

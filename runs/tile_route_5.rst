@@ -148,10 +148,13 @@ Next changes, from this run
 
 - Port 3 takes a select by pair, which removes the 15 constant selects, the tie net with 150 loads
   and about 1,360 cells of dead read logic (synthesis: 44,959 cells and 11,456 um2). Built to
-  synthesis only, with the testbench run; not yet placed or routed.
+  synthesis only (commit bcbac9a); not yet placed or routed.
 - The register-file rows select their write data load first, then lane, then move, so the move's
-  kill (a branch resolved in EX, the ``ex_a`` paths above) reaches only the half-rows' clock gates.
-  Testbench run only.
+  kill (a branch resolved in EX, the ``ex_a`` paths above) reaches only the half-rows' clock gates
+  (commit d85ab4c). Not synthesized.
+- With both changes, ``signoff run`` of lock, design, bench, coverage and mutants passes at both
+  levels (mutants 30 of 30 and 17 of 20 at the tile, with the same three survivors), and the
+  four-state check passes.
 - Not changed: the ``ex_vector_store`` path through ``store_reg`` into the move data; the input
   queue's shift paths; the hold misses from ``rx_flit`` into the input queue, which the flow's own
   extraction put at +5.9 ps.

@@ -13,101 +13,95 @@ which is 500 x 450 um.
 The pictures are the placed 500 x 450 um cluster of run *cluster route 3*
 (tiles blue, register block red, switch green, mesh port orange, other cells
 grey), drawn by `flow/scripts/cluster_image.tcl` during `make cluster-place`, and the routed
-tile of run *tile route 3* (M2 blue, M3 green, M4 red, M5 yellow, banks at
+tile of run *tile route 5* (M2 blue, M3 green, M4 red, M5 yellow, banks at
 both sides), drawn from its GDS by `make tile-image`. Run *cluster route 4*
-placed the cluster exactly as run *cluster route 3* did.
+placed the cluster exactly as run *cluster route 3* did; the placement of run
+*cluster route 5*, which sizes the `scan_in` chains, was not drawn.
 
 **Status: not signed off.** Both levels are routed to GDS at full size, with
-scan chains stitched. The tile was rebuilt in run *tile route 3* (scripts of
-commit 7d17d0d): with a gap between stacked banks it routes with no router
-marker, and with one clock trunk for both of its trees its registers are
-clocked at 221 to 271 ps on global routes instead of 257 to 307 ps. Its full
-`signoff` run (run *tile sign-off 3*) gives SIGNOFF OPEN: 26 checks pass,
-and slack (setup -72.8 ps at SS, hold -4.6 ps at FF) and electrical (270
-pins over the slew limit at SS, in the vector register file) are open. The
-ECO stage now finishes on this tile with no router marker, but leaves setup
-at -85.8 ps (run *tile ECO 4*), so the tile's chain keeps the detailed route.
+scan chains stitched. The tile was rebuilt in run *tile route 5* (commit
+977ba1e) with RTL changes from the setup paths of run *tile sign-off 3*
+(record *Tile setup paths 1*): one-hot registered read selects for the vector
+register file, its store-and-move port selected by a register instead of the
+late kill, and the link input queue and receive FIFO loaded without the late
+valid; its clock-tree stage now rebuilds the reset tree by location. It
+routes with no router marker. Its full `signoff` run (run *tile sign-off 5*)
+gives SIGNOFF OPEN: 26 checks pass, and slack and electrical are open: setup
+-63.2 ps in 524 endpoints, TNS -8.3 ns (was -72.8 ps in 1,510, TNS -28.3 ns),
+hold -3.6 ps in 8 endpoints (was -4.6 ps in 20), and 405 pins over the slew
+limit at SS (was 270), 150 of them the loads of one tie cell. That tie cell
+drives the read logic behind port 3's 15 constant row selects, which
+synthesis kept because the register file is a module of its own.
 
-The build folder was lost with its machine. On a new machine `make` built the
-tile again from the committed files (commit cd557c5) and every figure of run
-*tile route 3* came out the same to the last digit, the routed picture byte
-for byte (record *Tile route 3*, section *Rebuild from a clean build
-folder*). An analysis of that tile (record *Tile global route and extraction
-1*) found that the 270 slew pins were already over on the final global
-routes, where the last repair pass did setup and hold only, and that the
-worst setup path loses 62 of its 85 ps at the far end of one long
-read-address net. A trial that repaired slew and capacitance in that pass too,
-with margins, on an estimate whose wire capacitance was scaled to the
-extraction, and hold to 20 ps (run *tile route 4*, to global route only)
-came out worse: setup -149.6 ps against -35.6 ps on the same estimate, 68
-slew pins against 59, through a long detour of the incremental routing. It
-was not taken; the committed scripts build the tile of run *tile route 3*.
+Two more RTL changes from that run are committed but **not yet built**: port
+3 takes a select by pair (no constant selects; synthesized alone, 44,959
+cells instead of 46,322), and the register-file rows select their write data
+load, then lane, then move, so that a move's kill from a branch resolved in
+EX reaches only the rows' clock gates (96 setup endpoints went through it). The
+testbench, coverage and mutants pass on them (record *Tile route 5*, section
+*Next changes*). The tile's figures below are those of commit 977ba1e.
 
-The cluster has not yet been rebuilt on the tile of run *tile route 3*. Its
-figures are from run *cluster route 4* and its full `signoff` run (run
-*cluster sign-off 2*), both on the tile of run *tile route 2*: it routes with
-no overflow and no router marker, goes through the ECO stage, and passes
-every check but slack (33 ps short, on the reset and scan ports' budgets),
-gate-level simulation and levels. The gate-level simulation stopped at the
-first clock edge on a tile assertion during reset; with the tile assertions
-waiting for a first reset, all 22 of its runs pass on the same netlists (run
-*cluster gatesim 1*). Of its slack misses, 64 reset paths and the `scan_out`
-miss came from buffers that the cluster's ECO put on nets that met the slew
-limit; its slew margin is now 5% (commit 7d17d0d). The other eight reset
-paths (register block, worst -21.1 ps, behind one low-leakage buffer) and
-three `scan_in` paths (worst -13.7 ps, 465 um from the west ports) are not
-from the margin: the clock-tree stage now rebuilds the reset trees by
-location after setup repair, and the placement stage sizes the long
-`scan_in` repeater chains for M6 and keeps repair off them (commit cd557c5).
-The two new scripts ran without error on a trial placement of the cluster
-(on a tile abstract written from the tile's floorplan); none of the three
-changes has been measured on the real cluster yet: a cluster rebuild on
-the rebuilt tile was started and stopped in its floorplan stage, to give its
-cores to run *tile route 4*, since a changed tile rebuilds the cluster from
-its floorplan. Flat timing across both levels shows only the tile's own
-misses, and the flat gate-level BIST passes all 64 banks on the final
-netlists. Every check still open is listed in `signoff/pending`.
+The cluster was rebuilt in run *cluster route 5* (scripts of commit a16daf6)
+on the tile of run *tile route 3*, with its reset trees rebuilt by location,
+its long `scan_in` repeater chains sized for M6, and a 5% slew margin in its
+ECO stage. After its ECO stage it has setup -2.80 ps in one endpoint, hold
++9.82 ps and no slew miss, and `signoff` on slack, electrical and clocks
+only (run *cluster sign-off 3 (partial)*) agrees: setup -2.8 ps in one
+endpoint, of 15,205, inside the register block, hold met, electrical passes
+(run *cluster sign-off 2*, the last full run, missed setup by 33.2 ps on the
+reset and scan ports). The cluster has not been rebuilt on the tile of run
+*tile route 5*, and its full sign-off, flat timing, IR-drop sum and flat
+gate-level BIST were not run again: those figures below are from run
+*cluster sign-off 2* (tile of run *tile route 2*). Every check still open is
+listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
-report, a review case or a failing test. One change since: the tile
-assertions wait for a first reset, for the gate-level simulation that
-failed in run *cluster sign-off 2* (record *Cluster gate-level simulation 1*);
-it changes no gate.
+report, a review case or a failing test. Changes since, each with its reason:
+the tile assertions wait for a first reset, for the gate-level simulation
+that failed in run *cluster sign-off 2* (record *Cluster gate-level
+simulation 1*; no gate changes); the vector register file's read selects,
+port 4's select, `store_reg`'s select and the link loads (commit b294275),
+for the setup misses of run *tile sign-off 3* (record *Tile setup paths 1*);
+port 3's select by pair and the rows' write-data select, for the slew and
+setup misses of run *tile sign-off 5* (record *Tile route 5*).
 
 ## Targets
 
 Figures are from the runs named, listed in `runs/runs.rst`. The tile's
 sign-off figures are from `signoff run signoff/tile.toml --record` on the
-tile of run *tile route 3* (run *tile sign-off 3*, scripts of commit 7d17d0d,
-RTL of commit 6fa32e4; `runs/signoff.csv`). The cluster's figures are
-from run *cluster route 4* on the scripts of commit 73dc446, and from its full
-sign-off run, flat timing, IR-drop sum, scan shift and gate-level BIST (run
-*cluster sign-off 2*, started at commit 3323460, whose flow scripts are
-those of 73dc446).
+tile of run *tile route 5* (run *tile sign-off 5*, RTL and scripts of commit
+977ba1e; `runs/signoff.csv`). The cluster's timing and electrical figures
+are from run *cluster route 5* (scripts of commit a16daf6, tile of run *tile
+route 3*) and its sign-off run of slack, electrical and clocks (run *cluster
+sign-off 3 (partial)*). Its other figures are from run *cluster route 4* on
+the scripts of commit 73dc446, and from its full sign-off run, flat timing,
+IR-drop sum, scan shift and gate-level BIST (run *cluster sign-off 2*,
+started at commit 3323460, whose flow scripts are those of 73dc446), all on
+the tile of run *tile route 2*.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -72.8 ps (1,510 endpoints, TNS -28.3 ns), from `ex_kill` through the vector register file's read address; cluster -33.2 ps in 75 endpoints (72 from `rst_n`, 3 from `scan_in`), output -23.1 ps at `scan_out` 6, all port budgets; flat (tile of run *tile route 2*) -83.5 ps, the tile's own path in every copy | tile sign-off 3, cluster sign-off 2 | open |
-| Hold, FF, 8 ps | met | tile -4.6 ps in 20 endpoints (scan-in of register-file rows); cluster met; flat (tile of run *tile route 2*) -2.2 ps in 32 endpoints, the tile's own; tile inputs +44.1 ps at worst | tile sign-off 3, cluster sign-off 2 | open (tile) |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: 270 pins over 320 ps at SS (worst 555 ps, in the vector register file), no capacitance miss; cluster: none after its ECO stage | tile sign-off 3, cluster sign-off 2 | open (tile) |
-| Tile clock tree | about 200 ps at SS, registers within 20 ps | registers at 221 to 271 ps on global routes (257 to 307 ps in run *tile route 2*); at sign-off 230 ps latency and 51 ps skew at SS; sign-off's clocks check passes | tile route 3, tile sign-off 3 | over budget |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's | cluster route 3 and 4 | met before routing |
-| Tile routing | no router marker | no marker, 542,419 um of wire and 751,119 vias (run *tile route 2* left 6 at bank pins, before the bank gap) | tile route 3, tile sign-off 3 | met |
-| Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); on a 79.6 um spine no overflow and no marker, 556,139 um and 538,418 vias, and no marker after the ECO stage (route 4); sign-off's routing check passes | cluster route 2 and 4, cluster sign-off 2 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,342 flops pass on run *tile route 3*; cluster (tile of run *tile route 2*): all 18 chains pass (16 through the tiles, 7,137 `clk` and 95 `cfg_clk` flops of its own), the tiles taken at their chain lengths (`tools/scan_shift.sh`) | tile route 3, cluster sign-off 2 | met |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -63.2 ps (524 endpoints, TNS -8.3 ns), from `ex_vector_store` through `store_reg` and port 4 of the vector register file into its rows; cluster -2.8 ps in 1 endpoint (register block), on the tile of run *tile route 3*; flat (tile of run *tile route 2*) -83.5 ps, the tile's own path in every copy | tile sign-off 5, cluster sign-off 3 (partial), cluster sign-off 2 (flat) | open |
+| Hold, FF, 8 ps | met | tile -3.6 ps in 8 endpoints (`rx_flit` into the link input queue); cluster met; flat (tile of run *tile route 2*) -2.2 ps in 32 endpoints, the tile's own; tile inputs +44.1 ps at worst | tile sign-off 5, cluster sign-off 3 (partial), cluster sign-off 2 (flat) | open (tile) |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: 405 pins over 320 ps at SS (worst 1.68 ns; 150 on one tie cell, in the vector register file), no capacitance miss; cluster: none | tile sign-off 5, cluster sign-off 3 (partial) | open (tile) |
+| Tile clock tree | about 200 ps at SS, registers within 20 ps | registers at 220 to 266 ps on the final global routes (221 to 271 ps in run *tile route 3*, 257 to 307 ps in run *tile route 2*); at sign-off 233 ps latency and 41 ps skew at SS; sign-off's clocks check passes | tile route 5, tile sign-off 5 | over budget |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's (route 4); tile pins 270.0 to 271.4 ps and registers 490 to 530 ps after the tree, and sign-off's clocks check passes (route 5) | cluster route 3, 4 and 5, cluster sign-off 3 (partial) | met before routing |
+| Tile routing | no router marker | no marker, 522,790 um of wire and 748,181 vias (run *tile route 2* left 6 at bank pins, before the bank gap); sign-off's routing check passes | tile route 5, tile sign-off 5 | met |
+| Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); on a 79.6 um spine no overflow and no marker, 556,139 um and 538,418 vias, and no marker after the ECO stage (route 4); again no overflow and no marker before and after the ECO stage, 556,369 um and 539,747 vias (route 5); sign-off's routing check passes (route 4) | cluster route 2, 4 and 5, cluster sign-off 2 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass on run *tile route 5*; cluster (tile of run *tile route 2*): all 18 chains pass (16 through the tiles, 7,137 `clk` and 95 `cfg_clk` flops of its own), the tiles taken at their chain lengths (`tools/scan_shift.sh`) | tile route 5, cluster sign-off 2 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
 | BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels (tile of run *tile route 2*), four runs (`make check-gate-bist`); the tile's fault run finds its bank | cluster sign-off 2, tile sign-off 3 | met |
-| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | `signoff --only coverage`, tile sign-off 3 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 17 | `signoff --only mutants`, tile sign-off 3 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 23.4% of 49,457 cells routed (run *tile route 3*), cluster 24.8% of 39,719 cells routed | `make check-vt`, cluster sign-off 2 | met |
-| Tile utilization | 56% of the free area | 49.6% routed (run *tile route 3*); outlines of 102.6 and 105.3 um overflowed in global routing | `make check-utilization`, tile route 3 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: VDD 1.92%, VSS 1.80% (`make check-ir-sum`, tile of run *tile sign-off 3* with the cluster grid of run *cluster sign-off 2*); tile VDD 0.41% and VSS 0.41% at 39.9 mW; cluster grid VDD 1.12% and VSS 1.04% at 337.8 mW, against its 1.8% share (VDD was 4.21% before the grid reached the spine's first rail) | tile sign-off 3, cluster sign-off 2 | met |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (26,897 markers in 14 stock classes); cluster: no class beyond stock in 450 of 2,250 windows (419,112 markers in 18 stock classes); LVS passes at both levels (traced without a device deck) | tile sign-off 3, cluster sign-off 2 | met |
-| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 46,233 synthesized, 49,457 placed | tile sign-off 3 | within the size limit |
+| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | `signoff --only coverage`, tile sign-off 5 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 17 | `signoff --only mutants`, tile sign-off 5 | met; survivors listed below |
+| SLVT share | at most 32% of cells | tile 25.7% of 51,332 cells routed (run *tile route 5*), cluster 24.8% of 39,719 cells routed (run *cluster route 4*) | `make check-vt`, cluster sign-off 2 | met |
+| Tile utilization | 56% of the free area | 49.8% routed (run *tile route 5*); outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*) | `make check-utilization`, tile route 5 | open |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: VDD 1.92%, VSS 1.80% (`make check-ir-sum`, tile of run *tile sign-off 3* with the cluster grid of run *cluster sign-off 2*; not run again); tile VDD 0.40% and VSS 0.43% at 40.7 mW (run *tile sign-off 5*); cluster grid VDD 1.12% and VSS 1.04% at 337.8 mW, against its 1.8% share (VDD was 4.21% before the grid reached the spine's first rail) | tile sign-off 5, cluster sign-off 2 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (28,733 markers in 14 stock classes); cluster: no class beyond stock in 450 of 2,250 windows (419,112 markers in 18 stock classes); LVS passes at both levels (traced without a device deck) | tile sign-off 5, cluster sign-off 2 | met |
+| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 46,314 synthesized, 51,332 placed | tile sign-off 5 | within the size limit |
 | Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,170 synthesized | *First synthesis* record | within the size limit |
 
 ## What is closed and what is open
@@ -119,22 +113,26 @@ with coverage above the bar; constraints by mode for both levels; both levels
 placed, routed and streamed to GDS, with the misses listed below; the tile's
 sign-off checks for placement, grid, structure, equivalence, crossings,
 constraints, clocks, power, IR drop, routing, DRC, LVS, gate-level simulation,
-coverage and mutants (run *tile sign-off 3*); the cluster's clock trunk, routing without a marker,
+coverage and mutants (run *tile sign-off 5*); the cluster's clock trunk, routing without a marker,
 its ECO stage and GDS, and its sign-off checks for equivalence, bench,
 coverage, mutants, structure, crossings, placement, grid, macros, LVS, power,
-parasitics, corners and electrical (run *cluster sign-off 2*); the hand-off
+parasitics, corners and electrical (run *cluster sign-off 2*; electrical and
+clocks again in run *cluster sign-off 3 (partial)*); the hand-off
 views (`make handoff`); flat timing of both levels at both corners; flat
 gate-level BIST and scan shift on the final netlists; the project's own
 checks for SLVT share, utilization, four-state reset, scan shift and flat
 gate-level BIST, and the scripts for flat timing and the IR-drop sum.
 
-Open: the tile's setup (-73 ps), hold (-5 ps) and slew on extracted wires,
-which its ECO stage does not close (it now routes with no marker, but leaves
-setup at -85.8 ps, run *tile ECO 4*); the tile tree's spread over its 20 ps band; tile utilization
-below 56%, where narrower outlines did not route; the cluster's rebuild on
-the tile of run *tile route 3*, and its setup misses on the reset and scan
-ports' budgets (below); the cluster's levels check, which waits for the tile
-to pass. `signoff/pending` lists each row.
+Open: the tile's setup (-63 ps), hold (-4 ps) and slew (405 pins) on
+extracted wires (run *tile sign-off 5*), with two RTL changes for them
+committed but not yet built; its ECO stage, which is not in the tile's chain
+(on the tile of run *tile route 3* it routed with no marker but left setup at
+-85.8 ps, run *tile ECO 4*); the tile tree's spread over its 20 ps band; tile
+utilization below 56%, where narrower outlines did not route; the cluster's
+setup (-2.8 ps in one endpoint in run *cluster sign-off 3 (partial)*), its
+rebuild on the current tile and a full sign-off run of it, with flat timing,
+the IR-drop sum and flat gate-level BIST again; the cluster's levels check,
+which waits for the tile to pass. `signoff/pending` lists each row.
 
 Known weaknesses:
 
@@ -155,17 +153,33 @@ Known weaknesses:
   output shows, since the tiles are held in reset from the second edge.
 - `rst_n` and the scan ports reach the far tiles and the switch's FIFOs over
   up to 400 um of spine in the half period that the functional mode gives
-  them, and miss by up to 33 ps at sign-off; the tile's view times its scan
-  arcs whatever `scan_en` is.
+  them. They missed by up to 33 ps in run *cluster sign-off 2*, and meet in
+  run *cluster sign-off 3 (partial)*, with the reset trees rebuilt by location
+  and the `scan_in` chains sized; the tile's view times its scan arcs whatever
+  `scan_en` is.
 - The tile is 1.7 times its planned cell count, mostly in the vector register
   file's five read and three write ports (*First synthesis* record).
-- The tile's registers are clocked over a 49 ps spread on global routes
-  (run *tile route 3*), against a 20 ps band: a register-file half-row's gate
+- The tile's registers are clocked over a 46 ps spread on global routes
+  (run *tile route 5*; 49 ps in run *tile route 3*), against a 20 ps band: a register-file half-row's gate
   drives 32 flops spread over up to 72 um. Its clock pin is narrowed after
   routing, because `pins.tcl` still places it two minimum widths wide.
 - The ECO stage reroutes routed nets that meet a cell pin away from its
   access points (run *tile ECO 4*); it does not check top-level ports, and
   its own routing may leave such wire ends too.
+- On global routes `repair_design` judges far fewer pins over the slew limit
+  than the timer reports (6 of 63 on the tile of run *tile route 3*, record
+  *Tile setup paths 1*); the cause was not found, and the tile's slew misses
+  go to the detailed router.
+- The tile's worst setup path (run *tile sign-off 5*) runs from `store_reg`
+  through port 4 into the move data, which reaches a row only when port 4
+  follows the move's own select: the path is structural only. It is timed,
+  not excepted.
+- The read-select flops have only an inverted output, so an `INVx1` drives
+  each select net; several are among the tile's slew misses.
+- The global-route script is stamped at both levels, so an edit to it makes
+  `make cluster-final` route the tile again. In run *cluster route 5* that
+  rebuild was stopped and the cluster's final stage run by hand with the
+  recipe's command.
 - The cluster's `cfg_clk` reaches its registers through a chain of 32 buffers
   that matches it to `clk`, so on-chip variation on that chain adds to the
   crossing's skew.
