@@ -158,3 +158,16 @@ Next changes, from this run
 - Not changed: the ``ex_vector_store`` path through ``store_reg`` into the move data; the input
   queue's shift paths; the hold misses from ``rx_flit`` into the input queue, which the flow's own
   extraction put at +5.9 ps.
+
+The ``store_reg`` path into the rows is false by the RTL: a half-row's clock runs only for a lane,
+load or move write; with the write-data select of commit d85ab4c a lane or load write takes its own
+data, and a move write comes with ``vr1_move`` (data from port 0) or ``vr0_move`` (port 4 on
+``move0_select``), so ``store_reg`` never reaches a captured value. No exception is set for it: one
+would need names that survive every stage (the read-data nets of port 4 and the ``store_reg``
+sources) and an assertion in the testbench. The ``tx_flit`` paths from ``ex_vector_store`` run the
+same way through ``push_data``.
+
+The hold misses: sign-off measures the input budget from the mean register arrival at FF, here a
+register-file row clocked at 147.6 ps, and the input queue's entries are clocked at 181.8 ps, so the
+``rx_flit`` paths start 34 ps behind; the flow's hold buffer on ``rx_flit[18]`` leaves them 3.6 ps
+short at sign-off.
