@@ -411,6 +411,16 @@ tiles.
      - n/a
      - n/a
      - *Cluster route 5*, section *Sign-off, in part*
+   * - tile route 6 (in progress)
+     - 85d841a
+     - clock tree (placement estimate)
+     - -1.18
+     - -1.6
+     - +5.95
+     - n/a
+     - n/a
+     - 12,936
+     - *Tile route 6*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
