@@ -93,4 +93,8 @@ Hold is met at every corner (+9.8 ps at FF), the shift mode meets setup, clock l
 and skew 36 ps at SS. Against run *cluster sign-off 2*: the 72 reset paths, the three ``scan_in``
 paths and the ``scan_out[6]`` output all meet; the one miss left lies inside the register block.
 The other checks (DRC, LVS, IR drop, gate-level simulation and the rest) were not run on this
-cluster, nor were flat timing, the IR-drop sum, scan shift and the flat gate-level BIST.
+cluster, nor were flat timing, the IR-drop sum and the flat gate-level BIST.
+
+Scan shift (``make check-scan`` on the tile of run *tile route 3*, then on this cluster's final
+database): all 18 chains shift with no error, 16 through the tiles at 3,342 flops each, and the
+cluster's own ``clk`` chain of 7,137 flops and ``cfg_clk`` chain of 95.

@@ -91,7 +91,7 @@ the tile of run *tile route 2*.
 | Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 290.9 to 292.4 ps, spine registers 535 to 574 ps against 554 ps, `cfg_clk` 567 to 571 ps after the tree; on global routes the tiles' registers came about 25 ps ahead of the spine's (route 4); tile pins 270.0 to 271.4 ps and registers 490 to 530 ps after the tree, and sign-off's clocks check passes (route 5) | cluster route 3, 4 and 5, cluster sign-off 3 (partial) | met before routing |
 | Tile routing | no router marker | no marker, 522,790 um of wire and 748,181 vias (run *tile route 2* left 6 at bank pins, before the bank gap); sign-off's routing check passes | tile route 5, tile sign-off 5 | met |
 | Cluster routing | no router marker | 13,062 overflowing gcells on a 29.6 um spine (route 2); on a 79.6 um spine no overflow and no marker, 556,139 um and 538,418 vias, and no marker after the ECO stage (route 4); again no overflow and no marker before and after the ECO stage, 556,369 um and 539,747 vias (route 5); sign-off's routing check passes (route 4) | cluster route 2, 4 and 5, cluster sign-off 2 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass on run *tile route 5*; cluster (tile of run *tile route 2*): all 18 chains pass (16 through the tiles, 7,137 `clk` and 95 `cfg_clk` flops of its own), the tiles taken at their chain lengths (`tools/scan_shift.sh`) | tile route 5, cluster sign-off 2 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass on run *tile route 5*; cluster: all 18 chains pass (16 through the tiles, 7,137 `clk` and 95 `cfg_clk` flops of its own) on run *cluster route 5* (tile of run *tile route 3*), as on run *cluster sign-off 2*, the tiles taken at their chain lengths (`tools/scan_shift.sh`) | tile route 5, cluster route 5 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
