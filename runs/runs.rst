@@ -413,13 +413,13 @@ tiles.
      - *Cluster route 5*, section *Sign-off, in part*
    * - tile route 6 (in progress)
      - 85d841a
-     - clock tree (placement estimate)
-     - -1.18
-     - -1.6
-     - +5.95
+     - global route, repaired
+     - -3.60
+     - -29
+     - +10.01
+     - 0
      - n/a
      - n/a
-     - 12,936
      - *Tile route 6*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in

@@ -33,7 +33,26 @@ cells a bit where the AND-OR took one.
      - -1.6
      - +5.95
      - -7.6, -7.6, +8.58
+   * - global route, before repair
+     - -30.42
+     - -1,326
+     - -3.34
+     - -35.0, -2,605, -7.44
+   * - final routes, before the last repair
+     - -47.56
+     - -14,122
+     - +3.23
+     - -118.8, -8,976, +1.49
+   * - global route, after the last repair
+     - -3.60
+     - -29
+     - +10.01
+     - -22.8, -29, +10.01
 
 The reset tree added 3 buffers; the stage put in 3,951 hold buffers (3,877 in run *tile route 5*)
 and still left hold at +5.95 ps against its 10 ps margin. Registers are clocked at 211.9 to
 269.3 ps after the tree.
+
+Global routing had no overflow, and no pin was over the slew limit on the final routes (165 in run
+*tile route 5*); it put in 64 more hold buffers. Registers are clocked at 217.6 to 275.2 ps on the
+final global routes.

@@ -40,8 +40,9 @@ load, then lane, then move, so that a move's kill from a branch resolved in
 EX reaches only the rows' clock gates (96 setup endpoints went through it). The
 testbench, coverage and mutants pass on them (record *Tile route 5*, section
 *Next changes*). Run *tile route 6* builds the tile with them (commit
-85d841a); its record holds the stages finished so far (after the tree: setup
--1.2 ps, hold +6.0 ps). The tile's figures below are those of commit 977ba1e.
+85d841a); its record holds the stages finished so far (on the final global routes:
+setup -3.6 ps, hold +10.0 ps, no overflow and no pin over the slew limit,
+against -22.8 ps and 165 pins in run *tile route 5*). The tile's figures below are those of commit 977ba1e.
 
 The cluster was rebuilt in run *cluster route 5* (scripts of commit a16daf6)
 on the tile of run *tile route 3*, with its reset trees rebuilt by location,
