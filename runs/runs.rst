@@ -411,16 +411,46 @@ tiles.
      - n/a
      - n/a
      - *Cluster route 5*, section *Sign-off, in part*
-   * - tile route 6 (in progress)
+   * - tile route 6
      - 85d841a
-     - global route, repaired
-     - -3.60
-     - -29
-     - +10.01
+     - final (extracted, flow's session)
+     - -23.2
+     - -1,035
+     - -4.56
      - 0
-     - n/a
-     - n/a
+     - 0 router markers
+     - 12,911
      - *Tile route 6*
+   * - tile sign-off 6
+     - f63c6d8 (RTL and scripts of 85d841a)
+     - full sign-off run on the final tile of tile route 6
+     - -23.2
+     - -1,129
+     - -4.6
+     - n/a
+     - 0 router markers; no deck class beyond stock in 46 of 228 windows
+     - 12,911
+     - *Tile route 6*, section *Sign-off*
+   * - cluster route 6
+     - f63c6d8 (tile of tile route 6)
+     - after the ECO stage (its own extraction)
+     - -4.06
+     - -4.1
+     - +9.83
+     - 0
+     - 0 router markers
+     - n/a
+     - *Cluster route 6*
+   * - cluster sign-off 4
+     - f63c6d8 (databases of cluster route 6)
+     - full sign-off run
+     - -6.8
+     - -6.8
+     - met
+     - n/a
+     - see record
+     - n/a
+     - *Cluster route 6*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -10,18 +10,18 @@ cluster,bench_switch_latency_cycles,5
 cluster,bench_tile_stream_flits_per_cycle,1
 cluster,bench_window_end_ns,10675.5
 cluster,bench_window_start_ns,9856.77
-cluster,cell_area_um2,6069.6
+cluster,cell_area_um2,6058.85
 cluster,core_area_um2,224769
 cluster,die_area_um2,225000
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,0.009948
+cluster,hold_slack_ns,0.009827
 cluster,period_ns,1.06666
-cluster,power_mw,337.839
-cluster,setup_slack_ns,-0.03323
+cluster,power_mw,358.331
+cluster,setup_slack_ns,-0.006829
 cluster,synth_cells,32199
 cluster,timed_endpoints,30672
-cluster,wire_length_um,556346
+cluster,wire_length_um,558022
 tile,bench_bist_macros_passed,64
 tile,bench_flits_per_cycle,1
 tile,bench_load_to_use_cycles,4
@@ -33,15 +33,15 @@ tile,bench_switch_latency_cycles,5
 tile,bench_tile_stream_flits_per_cycle,1
 tile,bench_window_end_ns,10675.5
 tile,bench_window_start_ns,9856.77
-tile,cell_area_um2,7274.65
+tile,cell_area_um2,7293.3
 tile,core_area_um2,20942.7
 tile,die_area_um2,21003.9
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.003569
+tile,hold_slack_ns,-0.004562
 tile,period_ns,1.06666
-tile,power_mw,40.7201
-tile,setup_slack_ns,-0.063156
-tile,synth_cells,46314
+tile,power_mw,42.5695
+tile,setup_slack_ns,-0.023198
+tile,synth_cells,47164
 tile,timed_endpoints,28860
-tile,wire_length_um,522790
+tile,wire_length_um,507406
