@@ -18,7 +18,7 @@ both sides), drawn from its GDS by `make tile-image`. Run *cluster route 4*
 placed the cluster exactly as run *cluster route 3* did; the placement of run
 *cluster route 5*, which sizes the `scan_in` chains, was not drawn.
 
-**Status: not signed off.** Both levels are routed to GDS at full size, with
+**Status: not signed off.** Newest runs (commit b93411d): tile route 6 and its full sign-off (record *Tile route 6*: setup -23.2 ps, hold -4.6 ps, 98 slew pins, rtl check failing on register pairing), and cluster route 6 on that tile (setup -4.1 ps after its ECO stage; its sign-off run 4 was cut off after slack -6.8 ps and a grid miss); the paragraphs below predate them. Both levels are routed to GDS at full size, with
 scan chains stitched. The tile was rebuilt in run *tile route 5* (commit
 977ba1e) with RTL changes from the setup paths of run *tile sign-off 3*
 (record *Tile setup paths 1*): one-hot registered read selects for the vector
