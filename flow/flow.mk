@@ -167,7 +167,6 @@ build/$(1)/5_1_global_route.odb: build/$(1)/stamp/5_1_global_route
 build/$(1)/5_2_detail_route.odb: build/$(1)/stamp/5_2_detail_route
 	$$(call route_recipe,$(1),detail_route,build/$(1)/5_1_global_route.odb,$$($(1)_DRT_SETTINGS))
 
-# Pins that the level above or the deck needs narrower are narrowed on the routed database.
 # The ECO stage repairs the routed database on its extracted wires and routes the changes.
 build/$(1)/stamp/5_3_eco: build/$(1)/5_2_detail_route.odb FORCE
 	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl build/$(1)/5_2_detail_route.odb,$$($(1)_ECO_SETTINGS))

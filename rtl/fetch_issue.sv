@@ -157,7 +157,10 @@ module fetch_issue #(
     logic [1:0]  remaining;
 
     // Scoreboard
-    logic [3:0]  vector_wait_q [30];
+    // Packed, so that synthesis keeps it as 120 named register bits: as an unpacked array it was
+    // inferred as a memory and merged into two 64-bit words, whose bits no longer pair by name
+    // with the RTL's registers (record Tile route 6)
+    logic [29:0][3:0] vector_wait_q;
     logic [31:0] busy_single;
     logic [15:0] busy_pair;
     logic [7:0]  busy_quad;

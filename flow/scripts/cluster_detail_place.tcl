@@ -12,6 +12,7 @@ source flow/scripts/load.tcl
 # the middle tiles (about 340 um) passed and are left to repair.
 set scan_chain_buffer BUFx12f_ASAP7_75t_SL
 set scan_chain_min_length 400.0
+set scan_chain_cells {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} {
     continue
@@ -46,11 +47,34 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[[$inst getMaster] getName] ne $scan_chain_buffer} {
       replace_cell [$inst getName] $scan_chain_buffer
     }
-    set_dont_touch [get_cells [$inst getName]]
+    lappend scan_chain_cells [$inst getName]
   }
   puts [format "scan chain %s: %d buffers over %.0f um to %s/%s, sized %s and set dont_touch" [$bterm getName] \
     [llength $chain] $length [[$sink getInst] getName] [[$sink getMTerm] getName] $scan_chain_buffer]
 }
+
+# Supplies of the resized buffers, then don't-touch
+# buffer_ports and repair_design make cells whose supply pins are on no net until global_connect, and
+# global_connect leaves a don't-touch cell alone (both seen in a scratch session on a placed tile), so
+# the final stage's global_connect did not reach the chains' input buffers: in run cluster sign-off 4
+# the grid check found 32 supply pins of port buffers on no net. The supplies are joined here, before
+# the cells are set don't-touch.
+global_connect
+foreach name $scan_chain_cells {
+  set_dont_touch [get_cells $name]
+}
+set unpowered 0
+foreach name $scan_chain_cells {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered > 0} {
+  error "$unpowered supply pins of the scan_in chain buffers are on no net"
+}
+puts "scan_in chain buffers: [llength $scan_chain_cells], every supply pin on a net"
 
 source flow/scripts/join_regions.tcl
 

@@ -53,9 +53,14 @@ TILE_ECO_WIRE_CAP_SCALE = 1.25
 # 28 loads over 80 um of the register file, and its routed slew gave a gate on the worst path 257 ps
 # of delay, which the placement estimate of the changed nets had not foreseen. The settings are
 # those of run tile ECO 1.
+# Run tile route 6 ended, without an ECO, with hold at -4.6 ps in 30 scan paths into register-file
+# rows and 98 pins over the slew limit at the slow corner (run tile sign-off 6), against 6 slew pins
+# and +10 ps of hold at global route. The slew and capacitance margins are those of the cluster's
+# ECO (5% and 10% of the limits), which left no slew miss there (run cluster sign-off 4) and buffers
+# no net that meets the limit on the extraction.
 TILE_ECO_HOLD_MARGIN = 10
-TILE_ECO_SLEW_MARGIN = 0
-TILE_ECO_CAP_MARGIN = 0
+TILE_ECO_SLEW_MARGIN = 5
+TILE_ECO_CAP_MARGIN = 10
 
 # Six markers at bank pin rd_out[0] are left by every routing, because the pin lies 0.048 um from the
 # abutting bank's M4 obstruction where wide-metal spacing asks for 0.072 um. The ECO's router stops
@@ -77,10 +82,11 @@ tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATIO
   DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)' ECO_DRT_END_ITERATION='$(TILE_ECO_DRT_END_ITERATION)' \
   ECO_SLEW_MARGIN='$(TILE_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(TILE_ECO_CAP_MARGIN)'
 
-# Routed database of the tile
-# The ECO stage (make tile-eco) is not yet in the tile's chain: run tile ECO 1 took setup from -85
-# to -64 ps but left hold at -2.5 ps, and run tile ECO 2 made setup worse.
-tile_ROUTED = build/tile/5_2_detail_route.odb
+# Routed database of the tile: the ECO's
+# Runs tile ECO 1 and 2, on the routes of earlier runs that missed setup by 85 ps, were kept out of the
+# chain (ECO 1 left hold at -2.5 ps and ECO 2 made setup worse). From run tile route 7 the ECO is in
+# the chain, for the hold and slew misses that detailed routing leaves.
+tile_ROUTED = build/tile/5_3_eco.odb
 
 # Pin shapes
 # The clock pin is placed two minimum widths wide, which leaves the cluster's router no access point
