@@ -9,9 +9,11 @@ source flow/scripts/load.tcl
 # analysis 1). On M6 a BUFx12f is faster than a BUFx16f, whose larger input capacitance slows the stage
 # before it. Repair never sizes a buffer down and times these nets on average RC, so the chains are
 # sized here and set don't-touch, which keeps the clock-tree, route and ECO repair off them. Chains to
-# the middle tiles (about 340 um) passed and are left to repair.
+# the middle tiles (about 340 um) were left to repair up to run cluster route 6, and in run
+# cluster sign-off 4 scan_in[5] into tile 2's scan_in[1] missed setup by 6.8 ps after the ECO, so the
+# chains of 300 um and more are sized; those to the west tiles (about 220 um and less) are left to repair.
 set scan_chain_buffer BUFx12f_ASAP7_75t_SL
-set scan_chain_min_length 400.0
+set scan_chain_min_length 300.0
 set scan_chain_cells {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} {
