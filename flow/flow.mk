@@ -134,13 +134,16 @@ include flow/cluster/route.mk
 
 ROUTE_STAMPS = $(STAGE_STAMPS) $(FLOW_SCRIPTS)/clock_groups.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/join_regions.tcl
 
+# $(5), where given, names the database that the stage writes; else it is the target. A rule with
+# several targets gives it, because $@ is whichever target make was asked for: asked for the final
+# GDS, the final stage wrote its database under the GDS's name.
 define route_recipe
 	@echo "== $(1): $(2)"
-	rm -f $@.partial
-	$(4) FLOW_VARS=build/$(1)/vars.tcl STAGE_INPUT=$(3) STAGE_OUTPUT=$@.partial \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$(2).tcl 2>&1 | tee $(basename $@).log
-	@test -s $@.partial
-	mv $@.partial $@
+	rm -f $(or $(5),$@).partial
+	$(4) FLOW_VARS=build/$(1)/vars.tcl STAGE_INPUT=$(3) STAGE_OUTPUT=$(or $(5),$@).partial \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$(2).tcl 2>&1 | tee $(basename $(or $(5),$@)).log
+	@test -s $(or $(5),$@).partial
+	mv $(or $(5),$@).partial $(or $(5),$@)
 endef
 
 # Stages of one level
@@ -184,7 +187,7 @@ build/$(1)/5_route.odb: build/$(1)/stamp/5_4_pins
 
 # The final stage also writes the DEF, the netlist, the SPEF and the GDS, which it streams with KLayout.
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/6_final.gds &: build/$(1)/stamp/6_final
-	$$(call route_recipe,$(1),final,build/$(1)/5_route.odb,$$($(1)_FINAL_SETTINGS))
+	$$(call route_recipe,$(1),final,build/$(1)/5_route.odb,$$($(1)_FINAL_SETTINGS),build/$(1)/6_final.odb)
 	@test -s build/$(1)/6_final.gds
 
 $(1)-cts: build/$(1)/4_cts.odb

@@ -67,7 +67,11 @@ simulation 1*; no gate changes); the vector register file's read selects,
 port 4's select, `store_reg`'s select and the link loads (commit b294275),
 for the setup misses of run *tile sign-off 3* (record *Tile setup paths 1*);
 port 3's select by pair and the rows' write-data select, for the slew and
-setup misses of run *tile sign-off 5* (record *Tile route 5*).
+setup misses of run *tile sign-off 5* (record *Tile route 5*); the scoreboard
+array `vector_wait_q` of `fetch_issue` declared packed (commit 1a6b81c, no
+change of function), because synthesis had inferred the unpacked array as a
+memory of two 64-bit words whose register bits no longer paired by name with
+the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*.
 
 ## Targets
 
@@ -204,6 +208,13 @@ Known weaknesses:
   took 2 hours 8 minutes of a sign-off run at 12 cores; the other four
   fifths have not been checked.
 - CI takes 21 to 37 minutes, over its 20-minute aim.
+- The Makefile's comment allows the tile's views to come from its clock-tree
+  database (`4_cts.odb`) so that the cluster can start early, but such views
+  stop the cluster's global route with DRT-0073: the tile's clock pin is
+  narrowed only after routing. The cluster is built on the final tile's views.
+- Two tries of run *tile route 6* from the same commit and thread count
+  repeated synthesis, placement and the clock tree exactly but read -3.60 and
+  +0.31 ps at the end of global routing; the cause was not looked for.
 
 ## Documents
 
