@@ -451,6 +451,26 @@ tiles.
      - see record
      - n/a
      - *Cluster route 6*, section *Sign-off*
+   * - tile route 7
+     - 1a6b81c (final stage and views again at d5247a1)
+     - after the ECO stage (its own extraction)
+     - -14.93
+     - -234
+     - +9.51
+     - 0
+     - 0 router markers
+     - 12,962
+     - *Tile route 7*
+   * - tile sign-off 7
+     - d5247a1
+     - full sign-off run on the final tile of tile route 7
+     - -14.9
+     - -366
+     - +9.5
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 12,962
+     - *Tile route 7*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
