@@ -471,6 +471,16 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 12,962
      - *Tile route 7*, section *Sign-off*
+   * - cluster route 7
+     - d5247a1 (tile of tile route 7)
+     - after the ECO stage (its own extraction)
+     - +3.75
+     - 0
+     - +9.87
+     - 0
+     - 0 router markers
+     - 174,305
+     - *Cluster route 7*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -1,0 +1,74 @@
+Cluster route 7: the cluster on the tile of run *tile route 7*
+==============================================================
+
+The cluster rebuilt from its floorplan on the final views of run *tile route 7*, with the scripts of
+commit d5247a1: ``make cluster-place cluster-final NUM_CORES=8``. Two changes to its placement stage
+against run *cluster route 6*, both from run *cluster sign-off 4*:
+
+- the ``scan_in`` chain buffers are joined to the supplies (``global_connect``) before they are set
+  don't-touch, and the stage stops if one of their supply pins is on no net; it reports "scan_in
+  chain buffers: 32, every supply pin on a net". The check was seen to fail once, in a scratch
+  session on the placed tile with the old order (two port buffers set don't-touch before
+  ``global_connect``: "4 supply pins of the scan_in chain buffers are on no net");
+- chains of 300 um and more are sized (``BUFx12f``, don't-touch), so those to tiles 2 and 6 (341 and
+  342 um) now are, with those to tiles 3 and 7 (466 and 467 um): eight chains of four buffers.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (estimate)
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Run *cluster route 6*
+   * - detailed placement (placement)
+     - -55.57
+     - -1,765
+     - +3.75
+     - -55.6, -702, +3.75
+   * - clock tree, before repair
+     - -123.22
+     - -19,795
+     - -63.61
+     - n/a
+   * - clock tree, repaired (placement)
+     - -37.68
+     - -476
+     - +9.02
+     - -33.6, -382, +9.31
+   * - global route, before repair
+     - -8.32
+     - -47
+     - +1.68
+     - n/a
+   * - global route, after the last repair
+     - +1.79
+     - 0
+     - +10.00
+     - +5.64, 0, +10.00
+   * - detailed route, extracted (ECO's first report)
+     - -12.08
+     - -105
+     - +6.98
+     - n/a
+   * - after the ECO (its own extraction; final report the same)
+     - +3.75
+     - 0
+     - +9.87
+     - -4.06, -4.1, +9.83
+
+Reset trees: on ``rst_n`` one series buffer removed, 12 buffers added and 12 resized; ``cfg_rst_n``
+needed nothing. The tree stage put in 3,451 hold buffers (3,494 in run *cluster route 6*); global
+routing 212 more, with no overflow and 6 pins over the slew limit on its final routes.
+
+Detailed routing (eight threads, 20 min 37 s): violations by iteration 19,276, 5,485, 5,024, 400,
+50, 13, 3, 1, 1, then **0**; 556,305 um of wire and 539,049 vias.
+
+ECO stage (eight threads, 16 min): 38 pins over the slew limit before it; 12 buffers on 9 nets for
+slew, 3 cells to a faster threshold for setup, 104 hold buffers; 545 nets routed again (118
+changed, 285 ending on a box edge over a pin, 17 meeting a pin away from its access points), the
+router's violations by pass 2,785, 121, 50, 11, 3, 3, then **0**. After it: setup +3.75 ps, hold
++9.87 ps, no slew or capacitance miss. Final: 174,305 um2 of cells and tiles, 78% of the core.
