@@ -72,3 +72,32 @@ slew, 3 cells to a faster threshold for setup, 104 hold buffers; 545 nets routed
 changed, 285 ending on a box edge over a pin, 17 meeting a pin away from its access points), the
 router's violations by pass 2,785, 121, 50, 11, 3, 3, then **0**. After it: setup +3.75 ps, hold
 +9.87 ps, no slew or capacitance miss. Final: 174,305 um2 of cells and tiles, 78% of the core.
+
+Own checks on the final databases
+---------------------------------
+
+Run on the final netlists of this run and of run *tile route 7*, with the flow's SPEF of each:
+
+- SLVT share (``make check-vt``): 24.7% of the cluster's 39,588 cells, PASS.
+- Scan shift (``make check-scan CHECK_LEVEL=cluster``): all 18 chains pass, 16 through the tiles at
+  3,400 and 3,399 flops, the cluster's own ``clk`` chain of 7,137 flops and ``cfg_clk`` chain of 95.
+- Flat gate-level BIST (``make check-gate-bist``): 64 banks pass in each of four runs (registers
+  started at random with seeds 1 to 3, and at all ones), GATE-BIST PASS.
+- Flat timing (``make check-flat-timing``: both netlists, the tile's SPEF read for each of the eight
+  copies, one sta session a corner, func constraints):
+
+.. code-block:: text
+
+   slow  setup -16.28 ps, 229 endpoints failing, TNS -1,923.62 ps: scan_out[4] from the last flop of
+         tile 2's chain 0, then the tile's own input-queue path (-14.93 ps) in every copy
+   slow  hold  +26.17 ps
+   fast  setup +139.34 ps
+   fast  hold  +9.51 ps (a scan path inside tile 0)
+   tile-input hold, fast: +47.68 ps at worst (scan_in[8] into tile 4), none failing
+   crossings clk/cfg_clk, slow and fast: none failing; worst hold +19.89 ps (cfg_rst_n into
+         u_control_regs at FF), worst setup +33.04 ps (cfg_rst_n into a clock gate's enable at SS)
+   clock latency at SS: tiles' registers 392.6 to 516.4 ps (means 440.2 to 448.9), banks 378.6 to
+         457.4 ps, the cluster's clk registers 413.6 to 513.2 ps (mean 467.1), cfg_clk registers
+         450.5 to 521.9 ps (mean 485.0)
+
+Hold inside a tile reads the same flat as alone (+9.51 ps at FF in both).

@@ -134,6 +134,11 @@ Open after this run
 
 - Setup -14.9 ps in 60 endpoints, on the channel unit's input-queue path through the store write
   port and the local store.
-- 18 slew pins on one register-file net whose far loads ``repair_design`` does not count; a next
-  change would split such nets' loads in the ECO stage by the timer's own slew report.
+- 18 slew pins on one register-file net whose far loads ``repair_design`` does not mend. In a
+  scratch session on the final tile with its SPEF, ``repair_design`` run as the ECO stage runs it
+  (parasitics source set to placement, margins 5% and 10%) reported one slew violation and one net
+  repaired with no buffer and no resize, and the timer still counted 18 pins: the repair judges the
+  net on its placement estimate, which is far shorter than the routed 40 fF. A next change would
+  split such nets' loads in the ECO stage by the timer's own slew report (``insert_buffer
+  -load_pins``).
 - Utilization below its 56% target.

@@ -162,7 +162,8 @@ Known weaknesses:
   go to the detailed router. In the ECO stage of run *tile route 7* it found
   14 nets where the timer counted 66 pins, and left 18 far loads of one
   register-file net (a `BUFx6f` driving 26 inputs over 40 fF of wire) over the
-  limit.
+  limit; in a scratch session it "repaired" that net with no buffer and no
+  resize, having judged it on its placement estimate.
 - The tile's worst setup path in runs *tile sign-off 5* and *6* ran from
   `store_reg` through port 4 into the move data, which reaches a row only
   when port 4 follows the move's own select: the path is structural only. It
