@@ -101,3 +101,44 @@ Run on the final netlists of this run and of run *tile route 7*, with the flow's
          450.5 to 521.9 ps (mean 485.0)
 
 Hold inside a tile reads the same flat as alone (+9.51 ps at FF in both).
+
+Sign-off
+--------
+
+Run *cluster sign-off 5*: ``signoff run signoff/cluster.toml -j 12 --record`` on commit 52f9d0d
+(the cluster of this run, on the tile of run *tile route 7*; the pending rows ``cluster:slack`` and
+``cluster:grid`` removed before it); 43 minutes in all.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1178 s
+   PASS  electrical   13 of 13 items passed, 1176 s
+   PASS  grid         7 of 7 items passed, 1689 s
+   PASS  ir           2 of 2 items passed, 2085 s
+   PASS  drc          3 of 3 items passed, 2575 s
+           note: the deck ran on 450 of the die's 2250 windows; --seed draws others
+           note: 407352 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail tile: build/signoff/tile/report.json says FAIL
+   SIGNOFF OPEN cluster (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the run: setup +3.8 ps at SS and hold +9.9 ps at FF in func, the same hold and +4.48 ns
+of setup in shift; clock latency 485 ps and skew 35 ps at SS, port registers within 14 ps of their
+mean; IR drop 1.14% (8.0 mV) at 359.7 mW, with the bump map's 405 VDD and 540 VSS points; DRC no
+class beyond stock in 450 of 2,250 windows; LVS passes (metal and vias traced to the cells' pins,
+no device deck); coverage 99.8% of lines and branches; mutants 30 of 30 and 19 of 20 in control
+logic (survivor: the ``!bist_busy`` guard of ``hold_issue``); 39,588 cells placed, 6,051 um2 of
+standard cells and 168,032 um2 of tiles, 556,420 um of wire. The only open check, ``levels``, waits
+for the tile's own run to pass (run *tile sign-off 7* is open on slack and electrical).
+
+IR-drop sum (``make check-ir-sum`` on runs *tile sign-off 7* and *cluster sign-off 5*):
+
+.. code-block:: text
+
+   rail    tile %  cluster %    sum %  at 1.25x %  limit %  verdict
+   VDD      0.417      1.141    1.558       1.947      3.0  PASS
+   VSS      0.398      1.106    1.504       1.880      3.0  PASS
+   IR-SUM PASS: every rail within 3.0% at 1.25 times peak
+
+The two worst drops are added although they lie at different places, which overstates the drop
+at any one cell.

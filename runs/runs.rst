@@ -481,6 +481,16 @@ tiles.
      - 0 router markers
      - 174,305
      - *Cluster route 7*
+   * - cluster sign-off 5
+     - 52f9d0d (databases of cluster route 7)
+     - full sign-off run: SIGNOFF OPEN, only ``levels`` open
+     - +3.8
+     - 0
+     - +9.9
+     - n/a
+     - 0 router markers; no deck class beyond stock in 450 of 2,250 windows
+     - 174,083
+     - *Cluster route 7*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -34,17 +34,20 @@ all loads of one register-file net. Hold is met at every corner (+9.5 ps at
 FF). Against run *tile sign-off 6*: setup -23.2 ps in 187 endpoints, hold
 -4.6 ps in 30, 98 slew pins, and the `rtl` check failing on register pairing.
 
-The cluster (outline 500 x 450 um) was last built in run *cluster route 6*
-(commit f63c6d8) on the tile of run *tile route 6*: after its ECO stage,
-setup -4.06 ps, hold +9.83 ps and no router marker. Its full sign-off run
-(run *cluster sign-off 4*) was cut off before IR drop, DRC, levels, goals and
-record reported; of the rest, 22 checks passed, slack was open at -6.8 ps (one
-`scan_in` path into tile 2) and the grid check failed on 32 supply pins of
-port buffers on no net. Both causes are fixed in the placement stage (commits
-1a6b81c and the one after it) but not yet built. The cluster has not been
-built on the tile of run *tile route 7*; its flat timing, IR-drop sum and
-flat gate-level BIST were last run in run *cluster sign-off 2* (tile of run
-*tile route 2*). Every check still open is listed in `signoff/pending`.
+The cluster (outline 500 x 450 um) was rebuilt on that tile in run *cluster
+route 7* (commit d5247a1), with its `scan_in` chain buffers joined to the
+supplies and the chains to the middle tiles sized. It routes with no router
+marker, and after its ECO stage meets setup (+3.75 ps) and hold (+9.87 ps)
+with no slew miss. Its full `signoff` run (run *cluster sign-off 5*, commit
+52f9d0d) gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, IR drop, grid, slack
+and electrical among them, and only `levels` is open, because the tile's own
+run does not pass. On the final netlists of both levels: flat timing meets
+hold at both corners (+9.5 ps at FF, tile inputs +47.7 ps) and the
+`clk`/`cfg_clk` crossings, and misses setup by 16.3 ps at SS (`scan_out[4]`
+from tile 2's chain, then the tile's own -14.9 ps path in every copy); the
+IR-drop sum at 1.25 times peak is 1.95% on VDD and 1.88% on VSS (limit 3%);
+flat gate-level BIST passes all 64 banks in four runs; all 18 scan chains
+shift. Every check still open is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -65,36 +68,35 @@ the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*.
 
 Figures are from the runs named, listed in `runs/runs.rst`. The tile's
 figures are from run *tile route 7* and its full sign-off run (run *tile
-sign-off 7*, commit d5247a1, `runs/signoff.csv`). The cluster's timing,
-routing and own-check figures are from run *cluster route 6* (commit f63c6d8,
-tile of run *tile route 6*) and its cut-off sign-off run (run *cluster
-sign-off 4*); its DRC and IR-drop figures, flat timing, IR-drop sum and flat
-gate-level BIST are from run *cluster sign-off 2* (flow scripts of commit
-73dc446, tile of run *tile route 2*), not run since.
+sign-off 7*, commit d5247a1); the cluster's from run *cluster route 7* (commit
+d5247a1, tile of run *tile route 7*) and its full sign-off run (run *cluster
+sign-off 5*, commit 52f9d0d); the sign-off figures are also in
+`runs/signoff.csv`. Flat timing, the IR-drop sum, scan shift and flat
+gate-level BIST ran on those final databases (record *Cluster route 7*).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -14.9 ps (60 endpoints, TNS -0.37 ns), from the link input queue through the store write port and the local store back into the input queue; cluster -6.8 ps in 1 endpoint (`scan_in[5]` into tile 2); flat (tile of run *tile route 2*) -83.5 ps, the tile's own path in every copy | tile sign-off 7, cluster sign-off 4, cluster sign-off 2 (flat) | open |
-| Hold, FF, 8 ps | met | tile met, +9.5 ps; cluster met; flat (tile of run *tile route 2*) -2.2 ps in 32 endpoints, the tile's own; tile inputs +44.1 ps at worst | tile sign-off 7, cluster sign-off 4, cluster sign-off 2 (flat) | met at each level; flat not run again |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: 18 pins over 320 ps at SS (worst 0.41 ns), all loads of one register-file net, no capacitance miss; cluster: none | tile sign-off 7, cluster sign-off 4 | open (tile) |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -14.9 ps (60 endpoints, TNS -0.37 ns), from the link input queue through the store write port and the local store back into the input queue; cluster +3.8 ps; flat -16.3 ps (229 endpoints): `scan_out[4]` from tile 2's chain, then the tile's own path in every copy | tile sign-off 7, cluster sign-off 5, flat timing on cluster route 7 | open (tile, flat) |
+| Hold, FF, 8 ps | met | tile +9.5 ps; cluster +9.9 ps; flat +9.5 ps (the tile's own), tile inputs +47.7 ps at worst; `clk`/`cfg_clk` crossings met, hold +19.9 ps at worst | tile sign-off 7, cluster sign-off 5, flat timing on cluster route 7 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: 18 pins over 320 ps at SS (worst 0.41 ns), all loads of one register-file net, no capacitance miss; cluster: none | tile sign-off 7, cluster sign-off 5 | open (tile) |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps | latency 228 ps and skew 53 ps at SS at sign-off, port registers within 21 ps of their mean (sign-off's clocks check passes); registers at 218 to 269 ps on the final global routes | tile sign-off 7, tile route 7 | over budget |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | tile pins 270.0 to 271.4 ps and registers 490 to 530 ps after the tree (route 5); sign-off's clocks check passes | cluster route 5, cluster sign-off 4 | met |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | latency 485 ps and skew 35 ps at SS at sign-off, port registers within 14 ps of their mean (sign-off's clocks check passes); flat at SS: tiles' registers at means of 440 to 449 ps, the cluster's `clk` registers at a mean of 467 ps, `cfg_clk` registers 485 ps | cluster sign-off 5, flat timing on cluster route 7 | met |
 | Tile routing | no router marker | no marker after detailed routing and after the ECO stage; 509,158 um of wire and 723,664 vias; sign-off's routing check passes | tile route 7, tile sign-off 7 | met |
-| Cluster routing | no router marker | no overflow, no marker after detailed routing and after the ECO stage; 557,894 um and 539,737 vias; sign-off's routing check passes | cluster route 6, cluster sign-off 4 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass (tile route 7); cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` and `cfg_clk` chains, the latter of 95 flops) on run *cluster route 6* | tile route 7, cluster route 6 | met |
+| Cluster routing | no router marker | no overflow, no marker after detailed routing and after the ECO stage; 556,420 um and 539,939 vias; sign-off's routing check passes | cluster route 7, cluster sign-off 5 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 7, cluster route 7 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels (tile of run *tile route 2*), four runs (`make check-gate-bist`); the tile's fault run finds its bank | cluster sign-off 2, tile sign-off 3 | met on older netlists |
-| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 4, tile sign-off 7 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 4, tile sign-off 7 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 27.9% of 52,476 cells, cluster 24.6% of 39,709 cells | `make check-vt` on tile route 7 and cluster route 6 | met |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 7 (tile route 7) | met |
+| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 5, tile sign-off 7 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 5, tile sign-off 7 | met; survivors listed below |
+| SLVT share | at most 32% of cells | tile 27.9% of 52,476 cells, cluster 24.7% of 39,588 cells | `make check-vt` on tile route 7 and cluster route 7 | met |
 | Tile utilization | 56% of the free area | 50.3% routed; outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*) | `make check-utilization` on tile route 7 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: VDD 1.92%, VSS 1.80% (`make check-ir-sum`, tile of run *tile sign-off 3* with the cluster grid of run *cluster sign-off 2*; not run again); tile 0.42% at 42.8 mW (run *tile sign-off 7*); cluster grid VDD 1.12% and VSS 1.04% at 337.8 mW (run *cluster sign-off 2*) | tile sign-off 7, cluster sign-off 2 | met on older runs |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock (24,700 stock markers), LVS passes (run *tile sign-off 7*); cluster: LVS passes (run *cluster sign-off 4*), DRC no class beyond stock in 450 of 2,250 windows (run *cluster sign-off 2*) | tile sign-off 7, cluster sign-off 4 and 2 | met |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: VDD 1.95%, VSS 1.88% (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.7 mW | tile sign-off 7, cluster sign-off 5 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,700 stock markers); cluster: none beyond stock in 450 of 2,250 windows (407,352 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 7, cluster sign-off 5 | met |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 52,476 placed | tile sign-off 7 | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,170 synthesized | *First synthesis* record | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,588 placed | cluster sign-off 5 | within the size limit |
 
 ## What is closed and what is open
 
@@ -102,27 +104,22 @@ Closed: specification, interface and integration documents; design review
 with 21 cases; both Murphi models (`make model`, outside CI); the
 reference model and assembler; full RTL, frozen; the self-checking testbench
 with coverage above the bar; constraints by mode for both levels; both levels
-placed, routed and streamed to GDS, with the misses listed below; the tile's
-ECO stage in its chain; the tile's sign-off checks for placement, grid,
-structure, equivalence, RTL match, crossings, constraints, clocks, hold,
-power, IR drop, routing, DRC, LVS, gate-level simulation, coverage and mutants
-(run *tile sign-off 7*); the cluster's clock trunk, routing without a marker,
-its ECO stage and GDS, and its sign-off checks for equivalence, RTL match,
-bench, coverage, mutants, structure, crossings, gate-level simulation,
-placement, macros, LVS, power, parasitics, corners, clocks, constraints and
-electrical (run *cluster sign-off 4*); the hand-off views (`make handoff`);
-the project's own checks for SLVT share, utilization, four-state reset, scan
-shift and flat gate-level BIST, and the scripts for flat timing and the
-IR-drop sum.
+placed, routed and streamed to GDS, with the ECO stage in each level's chain;
+the tile's sign-off checks for placement, grid, structure, equivalence, RTL
+match, crossings, constraints, clocks, hold, power, IR drop, routing, DRC,
+LVS, gate-level simulation, coverage and mutants (run *tile sign-off 7*);
+every sign-off check of the cluster but `levels` (run *cluster sign-off 5*);
+flat timing's hold, tile-input hold and crossings at both corners; the
+IR-drop sum; scan shift of all 18 chains and flat gate-level BIST on the
+final netlists; the hand-off views (`make handoff`); the project's own checks
+for SLVT share and four-state reset.
 
-Open: the tile's setup (-14.9 ps) and slew (18 pins on one net) on extracted
-wires (run *tile sign-off 7*); the tile tree's spread over its 20 ps band;
-tile utilization below 56%, where narrower outlines did not route; the
-cluster's rebuild on the tile of run *tile route 7*, with the fixes for its
-grid and `scan_in` misses of run *cluster sign-off 4*, and a full sign-off run
-of it with IR drop and DRC, then flat timing, the IR-drop sum and flat
-gate-level BIST on it; the cluster's levels check, which waits for the tile to
-pass. `signoff/pending` lists each row.
+Open: the tile's setup (-14.9 ps in 60 endpoints) and slew (18 pins on one
+net) on extracted wires (run *tile sign-off 7*), and with them flat setup
+(-16.3 ps) and the cluster's `levels` check, which waits for the tile's run
+to pass; the tile tree's latency over its 200 ps budget (228 ps at SS); tile
+utilization below 56% (50.3%), where narrower outlines did not route.
+`signoff/pending` lists each row.
 
 Known weaknesses:
 
@@ -142,11 +139,13 @@ Known weaknesses:
   tile's registers still hold power-on values for that one edge, which no
   output shows, since the tiles are held in reset from the second edge.
 - `rst_n` and the scan ports reach the far tiles and the switch's FIFOs over
-  up to 400 um of spine in the half period that the functional mode gives
-  them. They missed by up to 33 ps in run *cluster sign-off 2*, and meet in
-  run *cluster sign-off 3 (partial)*, with the reset trees rebuilt by location
-  and the `scan_in` chains sized; the tile's view times its scan arcs whatever
-  `scan_en` is.
+  up to 470 um of spine in the half period that the functional mode gives
+  them. They missed by up to 33 ps in run *cluster sign-off 2*, and by 6.8 ps
+  on `scan_in[5]` into tile 2 in run *cluster sign-off 4*; they meet in run
+  *cluster sign-off 5*, with the reset trees rebuilt by location and every
+  `scan_in` chain of 300 um or more sized and kept from repair. The tile's
+  view times its scan arcs whatever `scan_en` is, and flat timing at SS
+  misses `scan_out[4]` by 16.3 ps, through tile 2's chain.
 - The tile is 1.7 times its planned cell count, mostly in the vector register
   file's five read and three write ports (*First synthesis* record).
 - The tile's registers are clocked over a 51 ps spread on global routes
@@ -194,8 +193,9 @@ Known weaknesses:
   `scan_out[6]` from +59.8 to -23.1 ps (run *cluster sign-off 2*, record
   *Cluster slack analysis 1*).
 - The cluster's DRC runs on 450 windows of 10 um, a fifth of the die, and
-  took 2 hours 8 minutes of a sign-off run at 12 cores; the other four
-  fifths have not been checked.
+  the tile's on 46 of 228; the other windows have not been checked. A whole
+  cluster sign-off run took 43 minutes at 12 cores (run *cluster sign-off 5*;
+  2 hours 8 minutes in run *cluster sign-off 2*, on another machine).
 - Up to commit d5247a1, `make build/tile/6_final.gds` (and so `make
   signoff`, which asks for the final GDS) made the final stage write its
   database under the GDS's name and then move it over the GDS; the views
