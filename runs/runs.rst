@@ -491,6 +491,26 @@ tiles.
      - 0 router markers; no deck class beyond stock in 450 of 2,250 windows
      - 174,083
      - *Cluster route 7*, section *Sign-off*
+   * - tile ECO 5 (what-if)
+     - d5247a1 plus a scratch ECO script
+     - ECO with load split, on the detailed route of tile route 7 (its own extraction)
+     - -15.14
+     - -241
+     - +9.55
+     - 0
+     - 0 router markers
+     - n/a
+     - *Tile ECO 5 and 6*
+   * - tile ECO 6 (what-if)
+     - d5247a1 plus a scratch ECO script
+     - ECO with load split and 20 ps setup margin (its own extraction)
+     - -5.00
+     - -40
+     - +8.48
+     - 0
+     - 0 router markers
+     - n/a
+     - *Tile ECO 5 and 6*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
