@@ -404,14 +404,17 @@ net whose pins changed or moved, and routes them again. Before routing, it also 
 off routed nets that end on a router box edge over a pin, or that meet a cell pin away from its
 access points, which pin access is run for in a session of its own; either kind stopped the router
 with DRT-1231 (runs *tile ECO 3* and *tile ECO 4*). Each level's ``route.mk`` names the
-database that the pin stage reads (``tile_ROUTED``, ``cluster_ROUTED``): the cluster's chain takes
-the ECO's result, and the tile's chain keeps the detailed route, because no ECO run on the tile
-closed it (runs *tile ECO 1* to *tile ECO 4*).
+database that the pin stage reads (``tile_ROUTED``, ``cluster_ROUTED``): both chains take the ECO's
+result. The tile's chain kept the detailed route up to run *tile route 6*, because no ECO run on
+the tile of the earlier routes closed it (runs *tile ECO 1* to *tile ECO 4*); from run *tile route
+7* the ECO is in it, with slew and capacitance margins of 5% and 10%.
 
 Status
 ~~~~~~
 
-Run *tile route 3* took the tile to a GDS. The figures are at the slow corner
+The newest tile is that of run *tile route 7* (record *Tile route 7*): after its ECO stage setup
+-14.9 ps, hold +9.5 ps and 18 slew pins, on extracted wires. The table and the paragraph after it
+are those of run *tile route 3*, kept for the ECO history. The figures are at the slow corner
 for setup and the fast one for hold.
 
 .. list-table::
@@ -720,8 +723,9 @@ cluster's own logic has 2.1 ps of slack, into the BIST sequencer.
 What is not done yet
 --------------------
 
-The tile's routed timing and slew are not closed (see Tile clock tree and routing), and the ECO
-stage that should close them is not in the chain. The cluster is routed to GDS on the 450 um
+This section was written at run *cluster sign-off 1*; the current state is in the README and in
+records *Tile route 7* and *Cluster route 7*. The tile's routed timing and slew are not closed (see
+Tile clock tree and routing). At that run the cluster was routed to GDS on the 450 um
 floorplan without a router marker (run *cluster route 3*). Its long scan wires to the far tiles
 and ``rst_n`` into the switch miss their port budgets by up to 33 ps at sign-off, 41 pins break
 the slew limit, and the spine's first VDD rail drops 4.2% between x 19 and 100 um (run *cluster

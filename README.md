@@ -119,7 +119,12 @@ net) on extracted wires (run *tile sign-off 7*), and with them flat setup
 (-16.3 ps) and the cluster's `levels` check, which waits for the tile's run
 to pass; the tile tree's latency over its 200 ps budget (228 ps at SS); tile
 utilization below 56% (50.3%), where narrower outlines did not route.
-`signoff/pending` lists each row.
+`signoff/pending` lists each row. In what-if runs of the ECO stage on the
+tile's detailed route (record *Tile ECO 5 and 6*, not in the chain), splitting
+the loads of nets that the timer still reports over the slew limit cleared
+all 18 slew pins, and a 20 ps setup margin brought setup to -5.0 ps with hold
+at +8.5 ps; the next change puts both into the tile's chain and rebuilds both
+levels.
 
 Known weaknesses:
 
