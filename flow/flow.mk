@@ -172,7 +172,7 @@ build/$(1)/5_2_detail_route.odb: build/$(1)/stamp/5_2_detail_route
 
 # The ECO stage repairs the routed database on its extracted wires and routes the changes.
 build/$(1)/stamp/5_3_eco: build/$(1)/5_2_detail_route.odb FORCE
-	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl build/$(1)/5_2_detail_route.odb,$$($(1)_ECO_SETTINGS))
+	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl $$(FLOW_SCRIPTS)/reset_tree.tcl build/$(1)/5_2_detail_route.odb,$$($(1)_ECO_SETTINGS))
 
 build/$(1)/5_3_eco.odb: build/$(1)/stamp/5_3_eco
 	$$(call route_recipe,$(1),eco,build/$(1)/5_2_detail_route.odb,$$($(1)_ECO_SETTINGS))

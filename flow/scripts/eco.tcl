@@ -1,6 +1,8 @@
 # Timing ECO on the routed database
 
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
+# Reports and side files are named after the stage's database: 5_3_eco.odb gives 5_3_eco_*.
+set stem [file rootname [file rootname [file tail $::env(STAGE_OUTPUT)]]]
 set start [clock seconds]
 
 # Settings a level may leave unset
@@ -14,7 +16,7 @@ foreach {name value} [list ECO_WIRE_CAP_SCALE 1.0 ECO_DRT_END_ITERATION $::env(D
 # Extract the routed wires
 # Extraction rewrites every wire of the database that it reads and drops the router's patches, so the
 # input is extracted in a session of its own and this one keeps the wires as routed.
-set before_spef $report_dir/5_3_eco_before.spef
+set before_spef $report_dir/${stem}_before.spef
 set ::env(ECO_SPEF) $before_spef
 puts "Extracting $::env(STAGE_INPUT) in a separate session"
 exec openroad -exit -no_init -threads [ord::thread_count] flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
@@ -139,6 +141,65 @@ foreach tie $ties {
 }
 report_eco_timing "Timing after repair_design"
 
+# Split the loads of nets that still break the slew limit
+# repair_design judges a net that keeps its wires on its extraction, but a net that it buffers on the
+# placement estimate, and in run tile route 7 it left one net of the vector register file (a BUFx6f
+# driving 26 inputs over 40 fF of wire) with 18 loads over the limit. The pins that the timer still
+# reports over the limit are gathered by net, and each such net's loads are cut by location (median
+# cuts until a group has at most 8 loads and spans at most 20 um), each group of two or more driven by
+# an SLVT BUFx4f at its centroid (record Tile ECO 5 and 6).
+source flow/scripts/reset_tree.tcl
+proc slew_violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set split_nets [dict create]
+foreach name [slew_violating_pins] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    if {[llength [get_ports -quiet $name]] == 1} {
+      puts "Slew split leaves port $name to the level above"
+      continue
+    }
+    error "slew report names $name, which is neither a pin nor a port"
+  }
+  set net [$pin net]
+  if {$net ne "" && $net ne "NULL"} {
+    dict set split_nets [get_full_name $net] 1
+  }
+}
+set split_count 0
+foreach name [dict keys $split_nets] {
+  set dbnet [$block findNet $name]
+  if {$dbnet eq "NULL"} {
+    error "slew-violating net $name is not in the database"
+  }
+  set sinks [reset_tree::sinks $dbnet]
+  set groups [reset_tree::groups $sinks 8 20.0]
+  foreach group $groups {
+    if {[llength $group] < 2} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
+    set pins [lmap s $group {sta::find_pin [reset_tree::pin_name [lindex $s 0]]}]
+    insert_buffer -net [sta::find_net $name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_SL \
+      -location [list $x $y] -buffer_name slew_split_$split_count -net_name slew_split_net$split_count
+    incr split_count
+  }
+  puts "Slew split: $name, [llength $sinks] loads in [llength $groups] groups"
+}
+puts "Slew split buffers: $split_count"
+report_eco_timing "Timing after the slew split"
+
 # Take the wires off the nets that repair_design changed
 # repair_timing times a design whose every net has wires on global routes, which this session does not
 # hold, so it must find unrouted nets to keep the placement estimate.
@@ -148,11 +209,16 @@ if {[design_is_routed]} {
 }
 
 # Repair setup, then hold
+# A level may repair setup to a margin over zero, for the delay that routing the changed nets adds to
+# the estimate (ECO_SETUP_MARGIN, by default the flow's SETUP_SLACK_MARGIN).
 # Setup is repaired by sizing, threshold voltage and pin swaps only. Moves that buffer, unbuffer or clone
 # build nets whose routes the estimate cannot foresee. With buffering allowed, the worst path after the
 # ECO ran through a buffer that setup repair had put into a u_regfile read path, and its endpoint came
 # out 72 ps worse than before the ECO.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+if {![info exists ::env(ECO_SETUP_MARGIN)]} {
+  set ::env(ECO_SETUP_MARGIN) $::env(SETUP_SLACK_MARGIN)
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_utilization $::env(ECO_MAX_UTILIZATION) -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
 report_eco_timing "Timing after repair_timing, on estimates for the changed nets"
@@ -449,9 +515,9 @@ proc nets_off_access_points {block} {
   return $result
 }
 
-set access_db $report_dir/5_3_eco_access.odb
-set access_script $report_dir/5_3_eco_access.tcl
-set access_report $report_dir/5_3_eco_access.rpt
+set access_db $report_dir/${stem}_access.odb
+set access_script $report_dir/${stem}_access.tcl
+set access_report $report_dir/${stem}_access.rpt
 write_db $access_db
 set file [open $access_script w]
 puts $file "source \$::env(FLOW_VARS)"
@@ -526,7 +592,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 # Overflow that 10 rounds leave is left to the detailed router.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/5_3_eco_congestion.rpt \
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/${stem}_congestion.rpt \
   -verbose -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -resistance_aware
 
 # Restore the saved guides
@@ -541,10 +607,10 @@ dict for {name guides} $kept_guides {
   }
 }
 puts "ECO nets routed in their first guides: [dict size $kept_guides]"
-write_db $report_dir/5_3_eco_global_route.odb
+write_db $report_dir/${stem}_global_route.odb
 
 # Route the changed nets
-set drc_report $report_dir/5_3_eco_drc.rpt
+set drc_report $report_dir/${stem}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
 
 set markers 0
@@ -564,9 +630,9 @@ write_db $::env(STAGE_OUTPUT)
 # The database is written first, because extraction rewrites the wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $report_dir/5_3_eco.spef
-read_spef -corner slow $report_dir/5_3_eco.spef
-read_spef -corner fast $report_dir/5_3_eco.spef
+write_spef $report_dir/${stem}.spef
+read_spef -corner slow $report_dir/${stem}.spef
+read_spef -corner fast $report_dir/${stem}.spef
 
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded

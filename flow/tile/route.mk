@@ -62,6 +62,12 @@ TILE_ECO_HOLD_MARGIN = 10
 TILE_ECO_SLEW_MARGIN = 5
 TILE_ECO_CAP_MARGIN = 10
 
+# Setup margin of the ECO's repair
+# Routing the changed nets took 7.4 ps from the estimate in run tile ECO 6: repaired to a margin of
+# 20 ps, the estimate came to +2.4 ps (sizing stopped short of the margin) and the routed tile to
+# -5.0 ps, against -15.1 ps when repaired to zero (run tile ECO 5).
+TILE_ECO_SETUP_MARGIN = 20
+
 # Six markers at bank pin rd_out[0] are left by every routing, because the pin lies 0.048 um from the
 # abutting bank's M4 obstruction where wide-metal spacing asks for 0.072 um. The ECO's router stops
 # earlier than the full route, since it cannot clear them either.
@@ -80,7 +86,8 @@ tile_DRT_SETTINGS = DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)'
 tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATION='$(TILE_ECO_MAX_UTILIZATION)' \
   ECO_WIRE_CAP_SCALE='$(TILE_ECO_WIRE_CAP_SCALE)' GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)' \
   DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)' ECO_DRT_END_ITERATION='$(TILE_ECO_DRT_END_ITERATION)' \
-  ECO_SLEW_MARGIN='$(TILE_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(TILE_ECO_CAP_MARGIN)'
+  ECO_SLEW_MARGIN='$(TILE_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(TILE_ECO_CAP_MARGIN)' \
+  ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)'
 
 # Routed database of the tile: the ECO's
 # Runs tile ECO 1 and 2, on the routes of earlier runs that missed setup by 85 ps, were kept out of the
