@@ -204,6 +204,46 @@ report_eco_timing "Timing after the slew split"
 # repair_timing times a design whose every net has wires on global routes, which this session does not
 # hold, so it must find unrouted nets to keep the placement estimate.
 puts "Wires taken off after repair_design: [remove_changed_wires]"
+
+# Take the wires off the nets of the paths that miss the setup margin
+# A second pass on a database that an ECO has already repaired finds every net routed, and
+# repair_timing then resizes through the global router's callbacks, which hold no routes and crash
+# (signal 11 in GlobalRouter::addDirtyNet). With ECO_UNROUTE_CRITICAL set, the data nets of the worst
+# path to each endpoint under the margin lose their wires, so that repair times them on the scaled
+# estimate and the router routes them again in their first guides.
+if {[info exists ::env(ECO_UNROUTE_CRITICAL)] && $::env(ECO_UNROUTE_CRITICAL)} {
+  if {![info exists ::env(ECO_SETUP_MARGIN)]} {
+    set ::env(ECO_SETUP_MARGIN) $::env(SETUP_SLACK_MARGIN)
+  }
+  set critical_nets [dict create]
+  set critical_ends 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    incr critical_ends
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set net [$pin net]
+      if {$net eq "" || $net eq "NULL"} {
+        continue
+      }
+      set dbnet [$block findNet [get_full_name $net]]
+      if {$dbnet ne "NULL" && ![$dbnet isSpecial] && [$dbnet getSigType] ne "CLOCK"} {
+        dict set critical_nets [$dbnet getName] 1
+      }
+    }
+  }
+  set unrouted 0
+  foreach name [dict keys $critical_nets] {
+    set dbnet [$block findNet $name]
+    dict set ::eco_nets $name 1
+    if {[$dbnet getWire] ne "NULL"} {
+      odb::dbWire_destroy [$dbnet getWire]
+      incr unrouted
+    }
+  }
+  puts "Endpoints under the setup margin: $critical_ends; wires taken off their paths' nets: $unrouted"
+  report_eco_timing "Timing with the critical nets on estimates"
+}
 if {[design_is_routed]} {
   error "repair_design changed no net, so repair_timing would ask for global routes of the routed nets"
 }

@@ -89,11 +89,18 @@ tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATIO
   ECO_SLEW_MARGIN='$(TILE_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(TILE_ECO_CAP_MARGIN)' \
   ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)'
 
-# Routed database of the tile: the ECO's
+# Second pass of the ECO
+# The first pass leaves setup at -5.0 ps on its own extraction (run tile ECO 6), on 12 endpoints in
+# the receive FIFO, fetch_issue's slot valids and the vector unit; a second pass with the nets of the
+# paths under the 20 ps margin taken off and routed again came to +4.7 ps, hold +9.9 ps, no slew
+# miss and no router marker (run tile ECO 7).
+tile_ECO_2_SETTINGS = $(tile_ECO_SETTINGS) ECO_UNROUTE_CRITICAL=1
+
+# Routed database of the tile: the second ECO pass's
 # Runs tile ECO 1 and 2, on the routes of earlier runs that missed setup by 85 ps, were kept out of the
 # chain (ECO 1 left hold at -2.5 ps and ECO 2 made setup worse). From run tile route 7 the ECO is in
 # the chain, for the hold and slew misses that detailed routing leaves.
-tile_ROUTED = build/tile/5_3_eco.odb
+tile_ROUTED = build/tile/5_3_eco_2.odb
 
 # Pin shapes
 # The clock pin is placed two minimum widths wide, which leaves the cluster's router no access point
