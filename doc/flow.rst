@@ -409,6 +409,18 @@ result. The tile's chain kept the detailed route up to run *tile route 6*, becau
 the tile of the earlier routes closed it (runs *tile ECO 1* to *tile ECO 4*); from run *tile route
 7* the ECO is in it, with slew and capacitance margins of 5% and 10%.
 
+After ``repair_design`` the stage splits the loads of every net that the timer still reports over
+the slew limit: the loads are cut by location (median cuts until a group has at most 8 loads and
+spans at most 20 um) and each group of two or more is driven by an SLVT ``BUFx4f`` at its centroid
+(record *Tile ECO 5 and 6*). A level may repair setup to a margin over zero
+(``ECO_SETUP_MARGIN``); the tile asks for 20 ps, for the delay that routing the changed nets adds
+to the estimate. The tile's chain runs the stage twice (``make tile-eco2``): the second pass
+(``build/tile/5_3_eco_2.odb``, ``ECO_UNROUTE_CRITICAL=1``) starts from the first pass's database,
+takes the wires off the data nets of the worst path to each endpoint under the margin, and repairs
+and routes them again, because ``repair_timing`` on a database with every net routed crashed in
+the global router's callback (record *Tile ECO 7: a second pass of the ECO*). The cluster runs it
+once.
+
 Status
 ~~~~~~
 

@@ -511,6 +511,26 @@ tiles.
      - 0 router markers
      - n/a
      - *Tile ECO 5 and 6*
+   * - tile ECO 7 (what-if)
+     - 118ae8a plus the second pass's block
+     - second ECO pass on the database of tile ECO 6 (its own extraction)
+     - +4.74
+     - 0
+     - +9.87
+     - 0
+     - 0 router markers
+     - n/a
+     - *Tile ECO 7: a second pass of the ECO*
+   * - tile outline 1 (what-if)
+     - 0766cff with the tile 108.0 um wide
+     - global route (stopped in overflow at extra iteration 17)
+     - -76.0 (clock tree)
+     - -3,131
+     - -0.08
+     - not removed after 17 extra iterations
+     - n/a
+     - 12,568 (detailed placement)
+     - *Tile outline 1: a 108.0 um wide tile*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -93,7 +93,7 @@ tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATIO
 # The first pass leaves setup at -5.0 ps on its own extraction (run tile ECO 6), on 12 endpoints in
 # the receive FIFO, fetch_issue's slot valids and the vector unit; a second pass with the nets of the
 # paths under the 20 ps margin taken off and routed again came to +4.7 ps, hold +9.9 ps, no slew
-# miss and no router marker (run tile ECO 7).
+# miss and no router marker (run tile ECO 7, record Tile ECO 7: a second pass of the ECO).
 tile_ECO_2_SETTINGS = $(tile_ECO_SETTINGS) ECO_UNROUTE_CRITICAL=1
 
 # Routed database of the tile: the second ECO pass's
