@@ -30,6 +30,21 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $before_spef
 read_spef -corner fast $before_spef
 
+# Read the constraints again on the extracted wires
+# The SDC measures the port budgets from the register whose clock arrival is nearest the registers'
+# mean, which load.tcl found before any parasitics were read. On the tile of run tile route 8 it
+# chose a register at 233 ps where sign-off, on the extraction, chose one at 246 ps: the ECO repaired
+# the link input paths against a budget 12 ps looser than sign-off's, which they then missed by
+# 7.7 ps (run tile sign-off 8).
+proc reread_constraints {} {
+  read_sdc $::env(FLOW_SDC_FILE)
+  # Release scan_en again, as flow/scripts/load.tcl does after its own read.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+reread_constraints
+
 proc report_eco_timing {title} {
   puts $title
   report_worst_slack -max
@@ -673,6 +688,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $report_dir/${stem}.spef
 read_spef -corner slow $report_dir/${stem}.spef
 read_spef -corner fast $report_dir/${stem}.spef
+reread_constraints
 
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
