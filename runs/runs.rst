@@ -531,6 +531,26 @@ tiles.
      - n/a
      - 12,568 (detailed placement)
      - *Tile outline 1: a 108.0 um wide tile*
+   * - tile route 8
+     - 2e40b86
+     - after the second ECO pass (its own extraction)
+     - +4.74
+     - 0
+     - +9.87
+     - 0
+     - 0 router markers
+     - 13,037
+     - *Tile route 8: two ECO passes in the chain*
+   * - tile sign-off 8
+     - acfd585
+     - full sign-off run on the final tile of tile route 8
+     - -7.7
+     - -16.9
+     - +9.9
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 13,037
+     - *Tile route 8: two ECO passes in the chain*, section *Run tile sign-off 8*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
