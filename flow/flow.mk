@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 # The platform lists DFFHQx4 for every flop, and it has no scan twin, so synthesis may not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco2 cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-eco-vt tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco2 cluster-eco-vt cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
 FORCE:
 
 # Content stamps
@@ -185,6 +185,14 @@ build/$(1)/stamp/5_3_eco_2: build/$(1)/5_3_eco.odb FORCE
 build/$(1)/5_3_eco_2.odb: build/$(1)/stamp/5_3_eco_2
 	$$(call route_recipe,$(1),eco,build/$(1)/5_3_eco.odb,$$($(1)_ECO_2_SETTINGS))
 
+# The registers that capture the setup misses left by the second pass are swapped to their SLVT
+# masters, which have the same outline and pins (flow/scripts/eco_vt.tcl).
+build/$(1)/stamp/5_3_eco_vt: build/$(1)/5_3_eco_2.odb FORCE
+	$$(call content_stamp,$$(ROUTE_STAMPS) build/$(1)/vars.tcl $$(FLOW_SCRIPTS)/eco_vt.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl build/$(1)/5_3_eco_2.odb,)
+
+build/$(1)/5_3_eco_vt.odb: build/$(1)/stamp/5_3_eco_vt
+	$$(call route_recipe,$(1),eco_vt,build/$(1)/5_3_eco_2.odb,)
+
 # Pins that the level above or the deck needs narrower are narrowed on the routed database, which
 # each level's route.mk names: the detailed route or the ECO's.
 build/$(1)/stamp/5_4_pins: $$($(1)_ROUTED) FORCE
@@ -203,6 +211,7 @@ $(1)-grt: build/$(1)/5_1_global_route.odb
 $(1)-route: build/$(1)/5_route.odb
 $(1)-eco: build/$(1)/5_3_eco.odb
 $(1)-eco2: build/$(1)/5_3_eco_2.odb
+$(1)-eco-vt: build/$(1)/5_3_eco_vt.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.def build/$(1)/6_final.spef
 endef
 

@@ -96,11 +96,16 @@ tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATIO
 # miss and no router marker (run tile ECO 7, record Tile ECO 7: a second pass of the ECO).
 tile_ECO_2_SETTINGS = $(tile_ECO_SETTINGS) ECO_UNROUTE_CRITICAL=1
 
-# Routed database of the tile: the second ECO pass's
+# Threshold swap of the registers that capture the last misses
+# After both passes on the budgets that sign-off measures, one path missed by 1.1 ps: rx_flit[66]
+# through the bypass into u_channel_unit/recv_ready, an LVT scan flop with 36 ps of setup time at
+# SS, which repair may not swap (record Tile route 9).
+
+# Routed database of the tile: the threshold swap's, after the second ECO pass
 # Runs tile ECO 1 and 2, on the routes of earlier runs that missed setup by 85 ps, were kept out of the
 # chain (ECO 1 left hold at -2.5 ps and ECO 2 made setup worse). From run tile route 7 the ECO is in
 # the chain, for the hold and slew misses that detailed routing leaves.
-tile_ROUTED = build/tile/5_3_eco_2.odb
+tile_ROUTED = build/tile/5_3_eco_vt.odb
 
 # Pin shapes
 # The clock pin is placed two minimum widths wide, which leaves the cluster's router no access point

@@ -1,0 +1,85 @@
+# Threshold swap of the registers that capture the last setup misses, on the routed database
+#
+# repair_timing swaps the threshold of the gates on a path but never of its capture register: every
+# scan flop (SDF*) is on the flow's don't-use list, which keeps synthesis and repair from choosing
+# it. A register's SLVT master has the same outline and pin shapes as its LVT and RVT masters (the
+# LEFs differ only in the threshold layers), so the swap moves no pin and no wire is routed again.
+# The register's setup time and clock-to-output delay fall, so hold is timed again after the swap
+# and the stage stops if a swap breaks it.
+
+set report_dir [file dirname $::env(STAGE_OUTPUT)]
+set stem [file rootname [file rootname [file tail $::env(STAGE_OUTPUT)]]]
+
+# Extract the routed wires in a session of its own, as the ECO stage does
+set spef $report_dir/${stem}.spef
+set ::env(ECO_SPEF) $spef
+puts "Extracting $::env(STAGE_INPUT) in a separate session"
+exec openroad -exit -no_init -threads [ord::thread_count] flow/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Read the constraints again on the extracted wires, so that the port budgets are measured from the
+# extracted registers' mean clock arrival, as sign-off measures them
+read_sdc $::env(FLOW_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+proc report_vt_timing {title} {
+  puts $title
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+report_vt_timing "Timing before the swap"
+
+# Registers that capture a setup miss
+set block [ord::get_db_block]
+set db [ord::get_db]
+set swaps {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path_end endpoint]
+  set inst [$pin instance]
+  if {$inst eq "NULL" || $inst eq ""} {
+    continue
+  }
+  set name [get_full_name $inst]
+  set master_name [get_property $inst ref_name]
+  if {![regexp {^(SDF|DFF)} $master_name]} {
+    continue
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> base vt]} {
+    puts "Setup endpoint $name is a $master_name, which has no faster threshold"
+    continue
+  }
+  set target [$db findMaster ${base}SL]
+  if {$target eq "NULL"} {
+    error "no master ${base}SL for $name"
+  }
+  set source [$db findMaster $master_name]
+  if {[$target getWidth] != [$source getWidth] || [$target getHeight] != [$source getHeight]} {
+    error "${base}SL and $master_name differ in outline"
+  }
+  lappend swaps [list $name $master_name ${base}SL]
+}
+
+foreach swap [lsort -unique $swaps] {
+  lassign $swap name from to
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
+  puts "Swapped $name from $from to $to"
+}
+puts "Registers swapped: [llength [lsort -unique $swaps]]"
+
+report_vt_timing "Timing after the swap"
+set hold [sta::worst_slack -min]
+if {$hold < 0} {
+  error "the threshold swap breaks hold: worst hold slack $hold"
+}
+report_checks -path_delay max -format full_clock_expanded
+report_checks -path_delay min -format full_clock_expanded
+
+write_db $::env(STAGE_OUTPUT)
