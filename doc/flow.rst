@@ -419,7 +419,16 @@ to the estimate. The tile's chain runs the stage twice (``make tile-eco2``): the
 takes the wires off the data nets of the worst path to each endpoint under the margin, and repairs
 and routes them again, because ``repair_timing`` on a database with every net routed crashed in
 the global router's callback (record *Tile ECO 7: a second pass of the ECO*). The cluster runs it
-once.
+once. The stage reads the constraints again once the extracted wires are read, because the SDC
+measures the port budgets from the register whose clock arrival is nearest the mean, and before
+extraction it chose one 12 ps earlier than sign-off did (record *Tile route 8: two ECO passes in the
+chain*).
+
+After the second pass the tile's chain swaps each register that captures a setup miss to its SLVT
+master (``flow/scripts/eco_vt.tcl``, ``make tile-eco-vt``, ``build/tile/5_3_eco_vt.odb``), since
+repair leaves the scan flops alone (they are on the don't-use list). The masters differ only in
+the threshold layers, so no wire is routed again; the stage times hold again and stops if the swap
+breaks it (record *Tile route 9: ECO passes on sign-off's port budgets, threshold swap*).
 
 Status
 ~~~~~~

@@ -551,6 +551,26 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 13,037
      - *Tile route 8: two ECO passes in the chain*, section *Run tile sign-off 8*
+   * - tile route 9
+     - 899dbf1
+     - after the threshold swap (its own extraction)
+     - +7.69
+     - 0
+     - +9.99
+     - 0
+     - 0 router markers
+     - 13,034
+     - *Tile route 9: ECO passes on sign-off's port budgets, threshold swap*
+   * - tile sign-off 9
+     - 899dbf1
+     - full sign-off run on the final tile of tile route 9: SIGNOFF PASS
+     - +7.1
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 13,034
+     - *Tile route 9: ECO passes on sign-off's port budgets, threshold swap*, section *Run tile sign-off 9*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
