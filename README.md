@@ -13,41 +13,27 @@ which is 500 x 450 um.
 The pictures are the placed 500 x 450 um cluster of run *cluster route 3*
 (tiles blue, register block red, switch green, mesh port orange, other cells
 grey), drawn by `flow/scripts/cluster_image.tcl` during `make cluster-place`, and the routed
-tile of run *tile route 7* (M2 blue, M3 green, M4 red, M5 yellow, banks at
+tile of run *tile route 9* (M2 blue, M3 green, M4 red, M5 yellow, banks at
 both sides), drawn from its GDS by `make tile-image`. Later cluster runs
 placed the tiles and the spine in the same places; their own placements were
 not drawn.
 
-**Status: not signed off.** Both levels are routed to GDS at full size, with
-scan chains stitched, and every check of `signoff` has been run on each level.
+**Status: the tile is signed off; the cluster's run is pending on it.**
+Both levels are routed to GDS at full size, with scan chains stitched, and
+every check of `signoff` has been run on each level.
 
-The tile (outline 113.4 x 185.22 um) was rebuilt in run *tile route 7*
-(commit 1a6b81c; final stage and views again at d5247a1), with the scoreboard
-array `vector_wait_q` declared packed and the ECO stage in the tile's chain.
-It routes with no router marker. Its full `signoff` run (run *tile sign-off
-7*, commit d5247a1, `runs/signoff.csv`) gives SIGNOFF FAIL only because the
-pending row for the `rtl` check of run *tile sign-off 6* had nothing left to
-hold (the row is now removed; every register is proved equal to the RTL), with
-25 checks passing and two open: setup -14.9 ps in 60 endpoints (TNS -0.37 ns)
-on the channel unit's input-queue path, and 18 pins over the slew limit at SS,
-all loads of one register-file net. Hold is met at every corner (+9.5 ps at
-FF). Against run *tile sign-off 6*: setup -23.2 ps in 187 endpoints, hold
--4.6 ps in 30, 98 slew pins, and the `rtl` check failing on register pairing.
+The tile (outline 113.4 x 185.22 um) passes its full `signoff` run: run
+*tile sign-off 9* (commit 899dbf1, `runs/signoff.csv`) gives **SIGNOFF PASS**
+with 28 checks passing. Its final database is that of run *tile route 9*: the
+detailed route of run *tile route 7*, then two ECO passes (a load split for
+the nets still over the slew limit, setup repaired to a 20 ps margin, and a
+second pass on the first one's extraction) and a threshold swap of the one
+register that still captured a miss. Setup +7.1 ps at SS, hold +10.0 ps at
+FF, no slew or capacitance miss, IR drop 0.42%, DRC clean beyond the stock
+classes in the windows run, LVS passing. Its utilization (50.3% of the free
+area against 56%) is the project's own check and stays open.
 
-The cluster (outline 500 x 450 um) was rebuilt on that tile in run *cluster
-route 7* (commit d5247a1), with its `scan_in` chain buffers joined to the
-supplies and the chains to the middle tiles sized. It routes with no router
-marker, and after its ECO stage meets setup (+3.75 ps) and hold (+9.87 ps)
-with no slew miss. Its full `signoff` run (run *cluster sign-off 5*, commit
-52f9d0d) gives SIGNOFF OPEN: 28 checks pass, DRC, LVS, IR drop, grid, slack
-and electrical among them, and only `levels` is open, because the tile's own
-run does not pass. On the final netlists of both levels: flat timing meets
-hold at both corners (+9.5 ps at FF, tile inputs +47.7 ps) and the
-`clk`/`cfg_clk` crossings, and misses setup by 16.3 ps at SS (`scan_out[4]`
-from tile 2's chain, then the tile's own -14.9 ps path in every copy); the
-IR-drop sum at 1.25 times peak is 1.95% on VDD and 1.88% on VSS (limit 3%);
-flat gate-level BIST passes all 64 banks in four runs; all 18 scan chains
-shift. Every check still open is listed in `signoff/pending`.
+CLUSTER_STATUS
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -78,10 +64,10 @@ gate-level BIST ran on those final databases (record *Cluster route 7*).
 |---|---|---|---|---|
 | Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile -14.9 ps (60 endpoints, TNS -0.37 ns), from the link input queue through the store write port and the local store back into the input queue; cluster +3.8 ps; flat -16.3 ps (229 endpoints): `scan_out[4]` from tile 2's chain, then the tile's own path in every copy | tile sign-off 7, cluster sign-off 5, flat timing on cluster route 7 | open (tile, flat) |
 | Hold, FF, 8 ps | met | tile +9.5 ps; cluster +9.9 ps; flat +9.5 ps (the tile's own), tile inputs +47.7 ps at worst; `clk`/`cfg_clk` crossings met, hold +19.9 ps at worst | tile sign-off 7, cluster sign-off 5, flat timing on cluster route 7 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: 18 pins over 320 ps at SS (worst 0.41 ns), all loads of one register-file net, no capacitance miss; cluster: none | tile sign-off 7, cluster sign-off 5 | open (tile) |
-| Tile clock tree | about 200 ps at SS, registers within 20 ps | latency 228 ps and skew 53 ps at SS at sign-off, port registers within 21 ps of their mean (sign-off's clocks check passes); registers at 218 to 269 ps on the final global routes | tile sign-off 7, tile route 7 | over budget |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.300 ns against 0.32 ns); cluster: CL_SLEW | tile sign-off 9, CL_SO | TILE_CL_SLEW_STATE |
+| Tile clock tree | about 200 ps at SS, registers within 20 ps | port registers at a mean of 228 ps at SS, the farthest 18.7 ps from it (sign-off's clocks check passes); registers at 218 to 269 ps on the final global routes of run *tile route 7* | tile sign-off 9, tile route 7 | over budget |
 | Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | latency 485 ps and skew 35 ps at SS at sign-off, port registers within 14 ps of their mean (sign-off's clocks check passes); flat at SS: tiles' registers at means of 440 to 449 ps, the cluster's `clk` registers at a mean of 467 ps, `cfg_clk` registers 485 ps | cluster sign-off 5, flat timing on cluster route 7 | met |
-| Tile routing | no router marker | no marker after detailed routing and after the ECO stage; 509,158 um of wire and 723,664 vias; sign-off's routing check passes | tile route 7, tile sign-off 7 | met |
+| Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 508,977 um of wire; sign-off's routing check passes | tile route 9, tile sign-off 9 | met |
 | Cluster routing | no router marker | no overflow, no marker after detailed routing and after the ECO stage; 556,420 um and 539,939 vias; sign-off's routing check passes | cluster route 7, cluster sign-off 5 | met |
 | Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 7, cluster route 7 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
@@ -91,8 +77,8 @@ gate-level BIST ran on those final databases (record *Cluster route 7*).
 | BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 7 (tile route 7) | met |
 | Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 5, tile sign-off 7 | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 5, tile sign-off 7 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 27.9% of 52,476 cells, cluster 24.7% of 39,588 cells | `make check-vt` on tile route 7 and cluster route 7 | met |
-| Tile utilization | 56% of the free area | 50.3% routed; outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*) | `make check-utilization` on tile route 7 | open |
+| SLVT share | at most 32% of cells | tile 28.3% of 52,457 cells, cluster CL_VT | `make check-vt` on tile route 9 and CL_RUN | met |
+| Tile utilization | 56% of the free area | 50.3% routed; outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 9 | open |
 | Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: VDD 1.95%, VSS 1.88% (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.7 mW | tile sign-off 7, cluster sign-off 5 | met |
 | DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,700 stock markers); cluster: none beyond stock in 450 of 2,250 windows (407,352 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 7, cluster sign-off 5 | met |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 52,476 placed | tile sign-off 7 | within the size limit |
@@ -208,6 +194,20 @@ Known weaknesses:
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
 - CI takes 21 to 37 minutes, over its 20-minute aim.
+- The tile's second ECO pass exists because `repair_timing` crashed (signal
+  11 in the global router's callback) on a database with every net routed;
+  the pass takes the wires off the nets of the paths under the 20 ps margin
+  and times them on the scaled placement estimate, so its repair is judged on
+  estimates for exactly the critical nets (record *Tile ECO 7: a second pass
+  of the ECO*).
+- The threshold swap stops only if hold falls below zero, not below the ECO's
+  10 ps hold margin; in run *tile route 9* it swapped one register and hold
+  stayed at +10.0 ps.
+- The stages before the ECO (placement repair, clock tree, global route)
+  measure the port budgets from the register nearest the mean clock arrival
+  on their own parasitics, which may choose another register than sign-off
+  does on the extraction (12 ps apart in run *tile route 8*); only the ECO
+  stage now reads the constraints again on the extracted wires.
 - The Makefile's comment allows the tile's views to come from its clock-tree
   database (`4_cts.odb`) so that the cluster can start early, but such views
   stop the cluster's global route with DRT-0073: the tile's clock pin is
@@ -246,7 +246,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs Debian's
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make tile-place`, `make cluster-place` | each level through detailed placement under `build/` |
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final` | the tile's clock tree, global and detailed routes, final database and GDS |
-| `make tile-eco` | the ECO stage on the routed tile |
+| `make tile-eco`, `make tile-eco2`, `make tile-eco-vt` | the tile's ECO passes on its routed database and the threshold swap of the registers that capture the last setup misses |
 | `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-final` | the cluster's clock trunk and tree, routes, final database and GDS |
 | `make tile-abstract`, `make cluster-abstract`, `make handoff` | the tile's views for the cluster, and the cluster's hand-off views |
 | `make cluster-power-sources` | the cluster's feed points under its bumps, for sign-off's IR check |
