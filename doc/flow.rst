@@ -418,8 +418,9 @@ to the estimate. The tile's chain runs the stage twice (``make tile-eco2``): the
 (``build/tile/5_3_eco_2.odb``, ``ECO_UNROUTE_CRITICAL=1``) starts from the first pass's database,
 takes the wires off the data nets of the worst path to each endpoint under the margin, and repairs
 and routes them again, because ``repair_timing`` on a database with every net routed crashed in
-the global router's callback (record *Tile ECO 7: a second pass of the ECO*). The cluster runs it
-once. The stage reads the constraints again once the extracted wires are read, because the SDC
+the global router's callback (record *Tile ECO 7: a second pass of the ECO*). The cluster's chain
+runs it too, after run *cluster route 8*, whose first pass left 7 slew pins (record *Cluster route
+8: the cluster on the signed-off tile*). The stage reads the constraints again once the extracted wires are read, because the SDC
 measures the port budgets from the register whose clock arrival is nearest the mean, and before
 extraction it chose one 12 ps earlier than sign-off did (record *Tile route 8: two ECO passes in the
 chain*).

@@ -571,6 +571,36 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 13,034
      - *Tile route 9: ECO passes on sign-off's port budgets, threshold swap*, section *Run tile sign-off 9*
+   * - cluster route 8
+     - 899dbf1 (tile of tile route 9)
+     - after the ECO stage (its own extraction)
+     - +9.04
+     - 0
+     - +9.70
+     - 0
+     - 0 router markers; 7 slew pins
+     - 174,306
+     - *Cluster route 8: the cluster on the signed-off tile*
+   * - cluster ECO 1
+     - 899dbf1, second ECO pass on cluster route 8
+     - second ECO pass (its own extraction)
+     - +9.08
+     - 0
+     - +9.99
+     - 0
+     - 0 router markers; no slew pin
+     - 174,307
+     - *Cluster route 8*, section *Second ECO pass*
+   * - cluster sign-off 6
+     - 589df68 (databases of cluster route 8)
+     - full sign-off run: SIGNOFF OPEN (electrical)
+     - +9.0
+     - 0
+     - +9.6
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 174,306
+     - *Cluster route 8*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

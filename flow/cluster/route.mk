@@ -49,8 +49,15 @@ cluster_ECO_SETTINGS = ECO_HOLD_MARGIN='$(CLUSTER_HOLD_MARGIN)' ECO_MAX_UTILIZAT
   DRT_END_ITERATION='$(CLUSTER_DRT_END_ITERATION)' GRT_CRITICAL_NETS='$(CLUSTER_GRT_CRITICAL_NETS)' \
   ECO_SLEW_MARGIN='$(CLUSTER_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(CLUSTER_ECO_CAP_MARGIN)'
 
-# Routed database of the cluster: the ECO's
-cluster_ROUTED = build/cluster/5_3_eco.odb
+# Second pass of the ECO
+# The first pass of run cluster route 8 left 7 pins over the slew limit on nets that its repair had
+# judged on placement estimates; a second pass on its extraction buffered 2 nets and left none, with
+# setup +9.08 ps and hold +9.99 ps (record Cluster route 8). The cluster repairs setup to zero, so
+# the pass takes no critical net off.
+cluster_ECO_2_SETTINGS = $(cluster_ECO_SETTINGS) ECO_UNROUTE_CRITICAL=1
+
+# Routed database of the cluster: the second ECO pass's
+cluster_ROUTED = build/cluster/5_3_eco_2.odb
 
 # Final stage
 # The tiles' GDS is merged into the cluster's.
