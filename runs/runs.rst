@@ -601,6 +601,26 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 174,306
      - *Cluster route 8*, section *Sign-off*
+   * - cluster route 9
+     - bfea164 (tile of tile route 9)
+     - final, with the second ECO pass of cluster ECO 1
+     - +9.08
+     - 0
+     - +9.99
+     - 0
+     - 0 router markers; no slew pin
+     - 174,307
+     - *Cluster route 9: the cluster's second ECO pass*
+   * - cluster sign-off 7
+     - bfea164 (databases of cluster route 9)
+     - full sign-off run: SIGNOFF PASS
+     - +9.1
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 174,307
+     - *Cluster route 9*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

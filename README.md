@@ -18,7 +18,7 @@ both sides), drawn from its GDS by `make tile-image`. Later cluster runs
 placed the tiles and the spine in the same places; their own placements were
 not drawn.
 
-**Status: the tile is signed off (SIGNOFF PASS); the cluster is not (SIGNOFF OPEN on seven slew pins).**
+**Status: both levels signed off (SIGNOFF PASS at the tile and at the cluster).** The project's own checks still open are listed below.
 Both levels are routed to GDS at full size, with scan chains stitched, and
 every check of `signoff` has been run on each level.
 
@@ -33,24 +33,22 @@ FF, no slew or capacitance miss, IR drop 0.42%, DRC clean beyond the stock
 classes in the windows run, LVS passing. Its utilization (50.3% of the free
 area against 56%) is the project's own check and stays open.
 
-The cluster (outline 500 x 450 um) was rebuilt on that tile in run *cluster
-route 8* (commit 899dbf1). It routes with no router marker, and after its ECO
-stage meets setup (+9.04 ps) and hold (+9.70 ps), but leaves 7 pins over the
-slew limit on nets that the ECO's repair judged on placement estimates. Its
-full `signoff` run (run *cluster sign-off 6*, commit 589df68) gives
-**SIGNOFF OPEN**: 28 checks pass, `levels` among them now that the
-tile's run passes, and only `electrical` is open on those 7 pins (pending row
-`cluster:electrical`). A second ECO pass on the cluster's first-pass database,
-run with the chain's script and settings at four threads, buffered 2 nets and
-left no slew miss, with setup +9.08 ps and hold +9.99 ps and no router marker
-(record *Cluster route 8*); the cluster's chain now takes that pass, but no
-sign-off run has been made on its result yet. On the final netlists of run
-*cluster route 8*: flat timing meets hold at both corners (+9.6 ps at FF,
-tile inputs +46.1 ps) and the `clk`/`cfg_clk` crossings, and misses setup by
-14.8 ps at SS in four scan-in paths to tile 3 (the tile's own paths meet);
-the IR-drop sum at 1.25 times peak is 1.95% on VDD and 1.88% on VSS (limit 3%); flat gate-level BIST passes
-all 64 banks in four runs; all 18 scan chains shift. Every check still open
-is listed in `signoff/pending`.
+The cluster (outline 500 x 450 um) passes its full `signoff` run: run
+*cluster sign-off 7* (commit bfea164, `runs/signoff.csv`) gives **SIGNOFF
+PASS** with 29 checks passing, `levels` among them on the signed-off tile.
+Its final database is that of run *cluster route 9*: the cluster of run
+*cluster route 8* on the tile of run *tile route 9*, with a second ECO pass
+that cleared the 7 slew pins left by the first (run *cluster sign-off 6* was
+SIGNOFF OPEN on them). Setup +9.1 ps at SS, hold +10.0 ps at FF, no slew or
+capacitance miss, IR drop 1.14%, DRC clean beyond the stock classes in the
+windows run, LVS passing. The second pass's database is that of run *cluster
+ECO 1*, made with the chain's script and settings at four threads (record
+*Cluster route 8*). On the final netlists of run *cluster route 9*: flat
+timing meets hold at both corners (+10.0 ps at FF, tile inputs +46.0 ps) and
+the `clk`/`cfg_clk` crossings, and misses setup by 14.5 ps at SS in four
+scan-in paths into tile 3 (the tiles' own paths meet); the IR-drop sum at
+1.25 times peak is 1.95% on VDD and 1.88% on VSS (limit 3%); flat gate-level
+BIST passes all 64 banks in four runs; all 18 scan chains shift.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -71,35 +69,35 @@ the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*.
 
 Figures are from the runs named, listed in `runs/runs.rst`. The tile's
 figures are from run *tile route 9* and its full sign-off run (run *tile
-sign-off 9*, commit 899dbf1); the cluster's from run *cluster route 8*
-(commit 899dbf1, tile of run *tile route 9*) and its full sign-off run (run
-*cluster sign-off 6*, commit 589df68); the sign-off figures are also in
-`runs/signoff.csv`. Flat timing, the IR-drop sum, scan shift and flat
-gate-level BIST ran on those final databases (record *Cluster route 8*).
+sign-off 9*, commit 899dbf1); the cluster's from run *cluster route 9*
+(commit bfea164, tile of run *tile route 9*) and its full sign-off run (run
+*cluster sign-off 7*); the sign-off figures are also in `runs/signoff.csv`.
+Flat timing, the IR-drop sum, scan shift and flat gate-level BIST ran on
+those final databases (record *Cluster route 9*).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +7.1 ps (`rx_flit[66]` into `recv_ready`), shift +4.50 ns; cluster +9.0 ps, shift +4.48 ns; flat -14.8 ps (4 endpoints, TNS -39.9 ps): `scan_in[6]` over the cluster chain into tile 3's first scan flop | tile sign-off 9, cluster sign-off 6, flat timing on cluster route 8 | met at both levels; open flat |
-| Hold, FF, 8 ps | met | tile +10.0 ps; cluster +9.6 ps; flat +9.6 ps, tile inputs +46.1 ps at worst; `clk`/`cfg_clk` crossings met, hold +9.6 ps at worst | tile sign-off 9, cluster sign-off 6, flat timing on cluster route 8 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.300 ns against 0.32 ns); cluster: 7 pins over 320 ps at SS (worst 351 ps, `u_control_regs/wire1288/A`), 1 at TT and FF | tile sign-off 9, cluster sign-off 6 | met at the tile; open at the cluster |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +7.1 ps (`rx_flit[66]` into `recv_ready`), shift +4.50 ns; cluster +9.1 ps, shift +4.48 ns; flat -14.5 ps (4 endpoints, TNS -39.6 ps): `scan_in[6]` over the cluster chain into tile 3's first scan flop | tile sign-off 9, cluster sign-off 7, flat timing on cluster route 9 | met at both levels; open flat |
+| Hold, FF, 8 ps | met | tile +10.0 ps; cluster +10.0 ps; flat +10.0 ps, tile inputs +46.0 ps at worst; `clk`/`cfg_clk` crossings met, hold +21.4 ps at worst | tile sign-off 9, cluster sign-off 7, flat timing on cluster route 9 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.300 ns against 0.32 ns); cluster: none (worst 313 ps; 7 pins over in run *cluster sign-off 6*, before the second ECO pass) | tile sign-off 9, cluster sign-off 7 | met |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps | port registers at a mean of 228 ps at SS, the farthest 18.7 ps from it (sign-off's clocks check passes); registers at 218 to 269 ps on the final global routes of run *tile route 7* | tile sign-off 9, tile route 7 | over budget |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.8 ps of their mean (467.5 ps for `clk`, 484.8 ps for `cfg_clk`) at SS at sign-off (sign-off's clocks check passes); flat at SS: tiles' registers at means of 439.7 to 449.1 ps, the cluster's `clk` registers at a mean of 467.5 ps, `cfg_clk` registers 484.8 ps | cluster sign-off 6, flat timing on cluster route 8 | met |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.8 ps of their mean (467.5 ps for `clk`, 484.8 ps for `cfg_clk`) at SS at sign-off (sign-off's clocks check passes); flat at SS: tiles' registers at means of 439.7 to 449.1 ps, the cluster's `clk` registers at a mean of 467.5 ps, `cfg_clk` registers 484.8 ps | cluster sign-off 7, flat timing on cluster route 9 | met |
 | Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 508,977 um of wire; sign-off's routing check passes | tile route 9, tile sign-off 9 | met |
-| Cluster routing | no router marker | no overflow, no marker after detailed routing and after the ECO stage; 538,148 vias; sign-off's routing check passes | cluster route 8, cluster sign-off 6 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 9, cluster route 8 | met |
+| Cluster routing | no router marker | no overflow, no marker after detailed routing and after each ECO pass; 538,148 vias; sign-off's routing check passes | cluster route 9, cluster sign-off 7 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 9, cluster route 9 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 8 (tile route 9) | met |
-| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 6, tile sign-off 9 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 6, tile sign-off 9 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 28.3% of 52,457 cells, cluster 24.7% of 39,598 cells | `make check-vt` on tile route 9 and cluster route 8 | met |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 9 (tile route 9) | met |
+| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 7, tile sign-off 9 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 7, tile sign-off 9 | met; survivors listed below |
+| SLVT share | at most 32% of cells | tile 28.3% of 52,457 cells, cluster 24.7% of 39,601 cells | `make check-vt` on tile route 9 and cluster route 9 | met |
 | Tile utilization | 56% of the free area | 50.3% routed; outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 9 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.9 mW | tile sign-off 9, cluster sign-off 6 | met |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,697 stock markers); cluster: none beyond stock in 450 of 2,250 windows (406,846 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 9, cluster sign-off 6 | met |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.9 mW | tile sign-off 9, cluster sign-off 7 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,697 stock markers); cluster: none beyond stock in 450 of 2,250 windows (406,850 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 9, cluster sign-off 7 | met |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 52,457 placed | tile sign-off 9 | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,598 placed | cluster sign-off 6 | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,601 placed | cluster sign-off 7 | within the size limit |
 
 ## What is closed and what is open
 
@@ -108,26 +106,22 @@ with 21 cases; both Murphi models (`make model`, outside CI); the
 reference model and assembler; full RTL, frozen; the self-checking testbench
 with coverage above the bar; constraints by mode for both levels; both levels
 placed, routed and streamed to GDS, with the ECO stages in each level's chain;
-the tile's full sign-off, SIGNOFF PASS (run *tile sign-off 9*); every
-sign-off check of the cluster but `electrical` (run *cluster sign-off 6*),
-`levels` included; flat timing's hold, tile-input hold and crossings at both
-corners; the IR-drop sum; scan shift of all 18 chains and flat gate-level
-BIST on the final netlists; the hand-off views (`make handoff`); the
-project's own checks for SLVT share and four-state reset.
+the full sign-off of both levels, SIGNOFF PASS (runs *tile sign-off 9* and
+*cluster sign-off 7*); flat timing's hold, tile-input hold and crossings at
+both corners; the IR-drop sum; scan shift of all 18 chains and flat
+gate-level BIST on the final netlists; the hand-off views (`make handoff`);
+the project's own checks for SLVT share and four-state reset.
 
-Open, each with its row in `signoff/pending` where `signoff` or a project
-check judges it:
+Open:
 
-- the cluster's `electrical` check: 7 pins over the slew limit at SS after
-  its ECO stage (run *cluster sign-off 6*). The chain now runs a second ECO
-  pass at the cluster, which cleared them on its own extraction (record
-  *Cluster route 8*); its final stage and sign-off run have not been made.
-- flat setup at SS: -14.8 ps in four scan-in paths from `scan_in[6]` into
-  tile 3 in the functional mode (`make check-flat-timing`, no pending row:
-  the check is the project's own).
+- flat setup at SS: -14.5 ps in four scan-in paths from `scan_in[6]` into
+  tile 3 in the functional mode, through four hold buffers that the tile's
+  repair put on its `scan_in` port (`make check-flat-timing`, the project's
+  own check; no pending row).
 - the tile tree's latency over its 200 ps budget (228 ps at SS).
-- tile utilization below 56% (50.3%): outlines of 102.6, 105.3 and 108.0 um
-  did not route or time (records *Tile route 3* and *Tile outline 1*).
+- tile utilization below 56% (50.3%; pending row `tile_utilization`):
+  outlines of 102.6, 105.3 and 108.0 um did not route or time (records
+  *Tile route 3* and *Tile outline 1*).
 
 Known weaknesses:
 
