@@ -431,6 +431,19 @@ repair leaves the scan flops alone (they are on the don't-use list). The masters
 the threshold layers, so no wire is routed again; the stage times hold again and stops if the swap
 breaks it (record *Tile route 9: ECO passes on sign-off's port budgets, threshold swap*).
 
+After the second pass the cluster's chain runs a scan port stage (``flow/scripts/cluster_scan_ports.tcl``,
+``make cluster-eco-scan``, ``build/cluster/5_3_eco_scan.odb``) on the chains between the cluster's
+scan ports and the tiles. Flat timing of run *cluster route 9* missed setup on four of these paths,
+by up to 14.5 ps, where the cluster's sign-off on the tile's views met them: the views give each
+input's checks as one value at an ideal edge, while a tile's ``scan_in`` pin leads to BUFx2 hold
+buffers that slow down behind a slow edge, and a tile's ``scan_out`` pin is driven by a BUFx2 in
+the tile. The stage sizes every buffer of those chains to an SLVT ``BUFx12f`` (a ``BUFx16f`` keeps its
+size on its SLVT master), puts a repeater halfway along a wire of more than 60 um from a chain's
+last repeater to a tile's ``scan_in`` pin, and one beside a tile's ``scan_out`` pin that drives more
+than 60 um; the chain cells and nets are set don't-touch. It then runs the ECO script on the result,
+with the first pass's settings, which times it on the extraction, repairs and routes the nets
+without wires (record *Cluster route 10: scan port repeaters*).
+
 Status
 ~~~~~~
 

@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 # The platform lists DFFHQx4 for every flop, and it has no scan twin, so synthesis may not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-eco-vt tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco2 cluster-eco-vt cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-eco-vt tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco2 cluster-eco-vt cluster-eco-scan cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
 FORCE:
 
 # Content stamps
@@ -217,6 +217,18 @@ endef
 
 $(eval $(call route_stages,tile,cts,$(FLOW_SCRIPTS)/reset_tree.tcl))
 $(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS) $(FLOW_SCRIPTS)/cluster_trunk.tcl $(FLOW_SCRIPTS)/reset_tree.tcl))
+
+# Cluster scan port repeaters
+# The chains between the scan ports and the tiles get stronger repeaters on the second ECO pass's
+# database, and the ECO script then times, repairs and routes the result
+# (flow/scripts/cluster_scan_ports.tcl).
+build/cluster/stamp/5_3_eco_scan: build/cluster/5_3_eco_2.odb FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) build/cluster/vars.tcl $(FLOW_SCRIPTS)/cluster_scan_ports.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/reset_tree.tcl build/cluster/5_3_eco_2.odb,$(cluster_ECO_SCAN_SETTINGS))
+
+build/cluster/5_3_eco_scan.odb: build/cluster/stamp/5_3_eco_scan
+	$(call route_recipe,cluster,cluster_scan_ports,build/cluster/5_3_eco_2.odb,$(cluster_ECO_SCAN_SETTINGS))
+
+cluster-eco-scan: build/cluster/5_3_eco_scan.odb
 
 # Routed tile picture
 # M2 to M5 are drawn, without the M6 straps and the cells' own layers, so that the routes show.

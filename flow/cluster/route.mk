@@ -56,8 +56,18 @@ cluster_ECO_SETTINGS = ECO_HOLD_MARGIN='$(CLUSTER_HOLD_MARGIN)' ECO_MAX_UTILIZAT
 # the pass takes no critical net off.
 cluster_ECO_2_SETTINGS = $(cluster_ECO_SETTINGS) ECO_UNROUTE_CRITICAL=1
 
-# Routed database of the cluster: the second ECO pass's
-cluster_ROUTED = build/cluster/5_3_eco_2.odb
+# Scan port repeaters (flow/scripts/cluster_scan_ports.tcl)
+# The chains between the scan ports and the tiles are sized to one buffer, and a wire of more than
+# CLUSTER_SCAN_PORT_SEGMENT um at a tile's scan pin gets a repeater, for the four scan paths that
+# flat timing of run cluster route 9 missed at SS. The stage then runs the ECO script with the
+# first pass's settings.
+CLUSTER_SCAN_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
+CLUSTER_SCAN_PORT_SEGMENT = 60
+cluster_ECO_SCAN_SETTINGS = $(cluster_ECO_SETTINGS) SCAN_PORT_BUFFER='$(CLUSTER_SCAN_PORT_BUFFER)' \
+  SCAN_PORT_SEGMENT='$(CLUSTER_SCAN_PORT_SEGMENT)'
+
+# Routed database of the cluster: the scan port stage's
+cluster_ROUTED = build/cluster/5_3_eco_scan.odb
 
 # Final stage
 # The tiles' GDS is merged into the cluster's.
