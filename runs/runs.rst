@@ -621,6 +621,26 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 174,307
      - *Cluster route 9*, section *Sign-off*
+   * - cluster route 10
+     - d438bc4 (tile of tile route 9)
+     - final, with the scan port stage after the second ECO pass
+     - +8.92
+     - 0
+     - +9.97
+     - 0
+     - 0 router markers; no slew pin
+     - 174,320
+     - *Cluster route 10: scan port repeaters*
+   * - cluster sign-off 8
+     - d438bc4 (databases of cluster route 10)
+     - full sign-off run: SIGNOFF PASS
+     - +9.0
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 174,320
+     - *Cluster route 10*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

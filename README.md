@@ -34,21 +34,23 @@ classes in the windows run, LVS passing. Its utilization (50.3% of the free
 area against 56%) is the project's own check and stays open.
 
 The cluster (outline 500 x 450 um) passes its full `signoff` run: run
-*cluster sign-off 7* (commit bfea164, `runs/signoff.csv`) gives **SIGNOFF
+*cluster sign-off 8* (commit d438bc4, `runs/signoff.csv`) gives **SIGNOFF
 PASS** with 29 checks passing, `levels` among them on the signed-off tile.
-Its final database is that of run *cluster route 9*: the cluster of run
-*cluster route 8* on the tile of run *tile route 9*, with a second ECO pass
-that cleared the 7 slew pins left by the first (run *cluster sign-off 6* was
-SIGNOFF OPEN on them). Setup +9.1 ps at SS, hold +10.0 ps at FF, no slew or
-capacitance miss, IR drop 1.14%, DRC clean beyond the stock classes in the
-windows run, LVS passing. The second pass's database is that of run *cluster
-ECO 1*, made with the chain's script and settings at four threads (record
-*Cluster route 8*). On the final netlists of run *cluster route 9*: flat
-timing meets hold at both corners (+10.0 ps at FF, tile inputs +46.0 ps) and
-the `clk`/`cfg_clk` crossings, and misses setup by 14.5 ps at SS in four
-scan-in paths into tile 3 (the tiles' own paths meet); the IR-drop sum at
-1.25 times peak is 1.95% on VDD and 1.88% on VSS (limit 3%); flat gate-level
-BIST passes all 64 banks in four runs; all 18 scan chains shift.
+Its final database is that of run *cluster route 10*: the cluster of run
+*cluster route 9* (the cluster of run *cluster route 8* on the tile of run
+*tile route 9*, with a second ECO pass that cleared the 7 slew pins left by
+the first) and a scan port stage that strengthens the chains between the
+scan ports and the tiles, for the four scan paths that flat timing of run
+*cluster route 9* missed by up to 14.5 ps. Setup +9.0 ps at SS, hold +10.0 ps
+at FF, no slew or capacitance miss, IR drop 1.14%, DRC clean beyond the
+stock classes in the windows run, LVS passing. The second pass's database
+is that of run *cluster ECO 1*, made with the chain's script and settings at
+four threads (record *Cluster route 8*). On the final netlists of run
+*cluster route 10*: flat timing meets setup at SS (+4.5 ps, `scan_in[7]`
+into tile 3), hold at both corners (+10.0 ps at FF, tile inputs +39.0 ps)
+and the `clk`/`cfg_clk` crossings; the IR-drop sum at 1.25 times peak is
+1.95% on VDD and 1.88% on VSS (limit 3%); flat gate-level BIST passes all
+64 banks in four runs; all 18 scan chains shift.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -69,35 +71,35 @@ the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*.
 
 Figures are from the runs named, listed in `runs/runs.rst`. The tile's
 figures are from run *tile route 9* and its full sign-off run (run *tile
-sign-off 9*, commit 899dbf1); the cluster's from run *cluster route 9*
-(commit bfea164, tile of run *tile route 9*) and its full sign-off run (run
-*cluster sign-off 7*); the sign-off figures are also in `runs/signoff.csv`.
+sign-off 9*, commit 899dbf1); the cluster's from run *cluster route 10*
+(commit d438bc4, tile of run *tile route 9*) and its full sign-off run (run
+*cluster sign-off 8*); the sign-off figures are also in `runs/signoff.csv`.
 Flat timing, the IR-drop sum, scan shift and flat gate-level BIST ran on
 those final databases (record *Cluster route 9*).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +7.1 ps (`rx_flit[66]` into `recv_ready`), shift +4.50 ns; cluster +9.1 ps, shift +4.48 ns; flat -14.5 ps (4 endpoints, TNS -39.6 ps): `scan_in[6]` over the cluster chain into tile 3's first scan flop | tile sign-off 9, cluster sign-off 7, flat timing on cluster route 9 | met at both levels; open flat |
-| Hold, FF, 8 ps | met | tile +10.0 ps; cluster +10.0 ps; flat +10.0 ps, tile inputs +46.0 ps at worst; `clk`/`cfg_clk` crossings met, hold +21.4 ps at worst | tile sign-off 9, cluster sign-off 7, flat timing on cluster route 9 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.300 ns against 0.32 ns); cluster: none (worst 313 ps; 7 pins over in run *cluster sign-off 6*, before the second ECO pass) | tile sign-off 9, cluster sign-off 7 | met |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +7.1 ps (`rx_flit[66]` into `recv_ready`), shift +4.50 ns; cluster +9.0 ps, shift +4.48 ns; flat +4.5 ps (`scan_in[7]` over the cluster chain into tile 3's scan chain; -14.5 ps on run *cluster route 9*, before the scan port stage) | tile sign-off 9, cluster sign-off 8, flat timing on cluster route 10 | met |
+| Hold, FF, 8 ps | met | tile +10.0 ps; cluster +10.0 ps; flat +10.0 ps, tile inputs +39.0 ps at worst; `clk`/`cfg_clk` crossings met, hold +21.0 ps at worst | tile sign-off 9, cluster sign-off 8, flat timing on cluster route 10 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.300 ns against 0.32 ns); cluster: none (worst 305 ps; 7 pins over in run *cluster sign-off 6*, before the second ECO pass) | tile sign-off 9, cluster sign-off 8 | met |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps | port registers at a mean of 228 ps at SS, the farthest 18.7 ps from it (sign-off's clocks check passes); registers at 218 to 269 ps on the final global routes of run *tile route 7* | tile sign-off 9, tile route 7 | over budget |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.8 ps of their mean (467.5 ps for `clk`, 484.8 ps for `cfg_clk`) at SS at sign-off (sign-off's clocks check passes); flat at SS: tiles' registers at means of 439.7 to 449.1 ps, the cluster's `clk` registers at a mean of 467.5 ps, `cfg_clk` registers 484.8 ps | cluster sign-off 7, flat timing on cluster route 9 | met |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.8 ps of their mean (467.5 ps for `clk`, 484.8 ps for `cfg_clk`) at SS at sign-off (sign-off's clocks check passes); flat at SS: tiles' registers at means of 439.7 to 449.1 ps, the cluster's `clk` registers at a mean of 467.5 ps, `cfg_clk` registers 484.8 ps | cluster sign-off 8, flat timing on cluster route 10 | met |
 | Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 508,977 um of wire; sign-off's routing check passes | tile route 9, tile sign-off 9 | met |
-| Cluster routing | no router marker | no overflow, no marker after detailed routing and after each ECO pass; 538,148 vias; sign-off's routing check passes | cluster route 9, cluster sign-off 7 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 9, cluster route 9 | met |
+| Cluster routing | no router marker | no overflow, no marker after detailed routing, after each ECO pass and after the scan port stage; 540,043 vias; sign-off's routing check passes | cluster route 10, cluster sign-off 8 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 9, cluster route 10 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 9 (tile route 9) | met |
-| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 7, tile sign-off 9 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 7, tile sign-off 9 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 28.3% of 52,457 cells, cluster 24.7% of 39,601 cells | `make check-vt` on tile route 9 and cluster route 9 | met |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 10 (tile route 9) | met |
+| Coverage | 90% of lines and branches | cluster 99.8% and 99.8%, tile 100% and 100% | cluster sign-off 8, tile sign-off 9 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | cluster 30 and 19, tile 30 and 18 | cluster sign-off 8, tile sign-off 9 | met; survivors listed below |
+| SLVT share | at most 32% of cells | tile 28.3% of 52,457 cells, cluster 24.8% of 39,625 cells | `make check-vt` on tile route 9 and cluster route 10 | met |
 | Tile utilization | 56% of the free area | 50.3% routed; outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 9 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.9 mW | tile sign-off 9, cluster sign-off 7 | met |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,697 stock markers); cluster: none beyond stock in 450 of 2,250 windows (406,850 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 9, cluster sign-off 7 | met |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.9 mW | tile sign-off 9, cluster sign-off 8 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,697 stock markers); cluster: none beyond stock in 450 of 2,250 windows (406,752 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 9, cluster sign-off 8 | met |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 52,457 placed | tile sign-off 9 | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,601 placed | cluster sign-off 7 | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,625 placed | cluster sign-off 8 | within the size limit |
 
 ## What is closed and what is open
 
@@ -107,17 +109,13 @@ reference model and assembler; full RTL, frozen; the self-checking testbench
 with coverage above the bar; constraints by mode for both levels; both levels
 placed, routed and streamed to GDS, with the ECO stages in each level's chain;
 the full sign-off of both levels, SIGNOFF PASS (runs *tile sign-off 9* and
-*cluster sign-off 7*); flat timing's hold, tile-input hold and crossings at
-both corners; the IR-drop sum; scan shift of all 18 chains and flat
+*cluster sign-off 8*); flat timing at both corners (setup, hold, tile-input
+hold and crossings); the IR-drop sum; scan shift of all 18 chains and flat
 gate-level BIST on the final netlists; the hand-off views (`make handoff`);
 the project's own checks for SLVT share and four-state reset.
 
 Open:
 
-- flat setup at SS: -14.5 ps in four scan-in paths from `scan_in[6]` into
-  tile 3 in the functional mode, through four hold buffers that the tile's
-  repair put on its `scan_in` port (`make check-flat-timing`, the project's
-  own check; no pending row).
 - the tile tree's latency over its 200 ps budget (228 ps at SS).
 - tile utilization below 56% (50.3%; pending row `tile_utilization`):
   outlines of 102.6, 105.3 and 108.0 um did not route or time (records
@@ -148,9 +146,19 @@ Known weaknesses:
   `scan_in` chain of 300 um or more sized and kept from repair. The tile's
   view times its scan arcs whatever `scan_en` is, and flat timing at SS
   missed `scan_out[4]` by 16.3 ps through tile 2's chain (run *cluster
-  route 7*) and misses `scan_in[6]` into tile 3 by 14.8 ps (run *cluster
-  route 8*), through four hold buffers that the tile's repair put on its
-  `scan_in` port.
+  route 7*) and four scan paths by up to 14.5 ps (run *cluster route 9*),
+  through four hold buffers that the tile's repair put on its `scan_in`
+  port; with the scan port stage the worst of them meets by 4.5 ps (run
+  *cluster route 10*). Those hold buffers stay in the tile.
+- The tile's views give each input's setup and hold checks as one value at
+  an ideal input edge, so the cluster's own sign-off does not see what a
+  slow edge at a tile pin costs inside the tile: on `scan_in[6]` into tile 3
+  the view was about 52 ps optimistic against flat timing (record *Cluster
+  route 10: scan port repeaters*). 514 tile inputs had edges over 60 ps at
+  SS on run *cluster route 9*; only flat timing covers them. The two also
+  measure the port budgets from different registers (flat timing's mean
+  covers the tiles' registers), which made flat timing 20 ps looser on
+  inputs and 20 ps tighter on outputs there.
 - The tile is 1.7 times its planned cell count, mostly in the vector register
   file's five read and three write ports (*First synthesis* record).
 - The tile's registers are clocked over a 51 ps spread on global routes
@@ -184,7 +192,9 @@ Known weaknesses:
 - `flow/scripts/cluster_trunk.tcl` repeats the delay loop of
   `flow/scripts/clock_balance.tcl`, because every tile stage stamps the
   latter and an edit would route the tile again; the tile was rebuilt in run
-  *tile route 3* without merging them.
+  *tile route 3* without merging them. For the same reason
+  `flow/scripts/cluster_scan_ports.tcl` repeats the legalization lines of
+  `flow/scripts/eco.tcl`.
 - The ECO stage estimates the nets that it changes from placement, which is
   optimistic: on the tile, setup went from -85.3 to -64.1 ps with hold at
   -2.5 ps (run *tile ECO 1*), and to -142.4 ps with hold met once slew margins
@@ -262,6 +272,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs Debian's
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final` | the tile's clock tree, global and detailed routes, final database and GDS |
 | `make tile-eco`, `make tile-eco2`, `make tile-eco-vt` | the tile's ECO passes on its routed database and the threshold swap of the registers that capture the last setup misses |
 | `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-final` | the cluster's clock trunk and tree, routes, final database and GDS |
+| `make cluster-eco`, `make cluster-eco2`, `make cluster-eco-scan` | the cluster's ECO passes on its routed database and the scan port stage |
 | `make tile-abstract`, `make cluster-abstract`, `make handoff` | the tile's views for the cluster, and the cluster's hand-off views |
 | `make cluster-power-sources` | the cluster's feed points under its bumps, for sign-off's IR check |
 | `make signoff` | every level to GDS, `signoff` on both, then the project's own checks |
