@@ -116,10 +116,16 @@ the project's own checks for SLVT share and four-state reset.
 
 Open:
 
-- the tile tree's latency over its 200 ps budget (228 ps at SS).
+- the tile tree's latency over its budget of about 200 ps within 20 ps: the
+  port registers' mean is 228 ps at SS (run *tile sign-off 9*). The tree is
+  in the tile's views, so a change means a new tile and a new cluster. What
+  the budget is for holds in flat timing of run *cluster route 10*: hold at
+  the tile inputs +39.0 ps at FF, the cluster's `clk` registers at a mean of
+  467.5 ps against the tiles' 439.7 to 449.1 ps, crossings met.
 - tile utilization below 56% (50.3%; pending row `tile_utilization`):
   outlines of 102.6, 105.3 and 108.0 um did not route or time (records
-  *Tile route 3* and *Tile outline 1*).
+  *Tile route 3* and *Tile outline 1*); the height is set by the four
+  stacked banks.
 
 Known weaknesses:
 
