@@ -641,6 +641,16 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 174,320
      - *Cluster route 10*, section *Sign-off*
+   * - DRC draws 1
+     - f8a1c1a (databases of tile route 9 and cluster route 10)
+     - drc check alone on other windows: four tile draws and one cluster draw, all passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no deck class beyond stock in any draw
+     - n/a
+     - *DRC draws 1: other windows at both levels*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -97,7 +97,7 @@ those final databases (record *Cluster route 9*).
 | SLVT share | at most 32% of cells | tile 28.3% of 52,457 cells, cluster 24.8% of 39,625 cells | `make check-vt` on tile route 9 and cluster route 10 | met |
 | Tile utilization | 56% of the free area | 50.3% routed; outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 9 | open |
 | Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.42% at 42.8 mW, cluster grid 1.14% at 359.9 mW | tile sign-off 9, cluster sign-off 8 | met |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,697 stock markers); cluster: none beyond stock in 450 of 2,250 windows (406,752 stock markers in 17 rules); LVS passes at both levels (traced without a device deck) | tile sign-off 9, cluster sign-off 8 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (24,697 stock markers); cluster: none beyond stock in 450 of 2,250 windows (406,752 stock markers in 17 rules); LVS passes at both levels (traced without a device deck); other window draws pass too, four at the tile and one at the cluster | tile sign-off 9, cluster sign-off 8, DRC draws 1 | met |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 52,457 placed | tile sign-off 9 | within the size limit |
 | Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,625 placed | cluster sign-off 8 | within the size limit |
 
@@ -214,7 +214,10 @@ Known weaknesses:
   `scan_out[6]` from +59.8 to -23.1 ps (run *cluster sign-off 2*, record
   *Cluster slack analysis 1*).
 - The cluster's DRC runs on 450 windows of 10 um, a fifth of the die, and
-  the tile's on 46 of 228; the other windows have not been checked. A whole
+  the tile's on 46 of 228. Other draws (`--seed`) passed too: four more at
+  the tile and one more at the cluster (record *DRC draws 1*); draws may
+  share windows and their union was not counted, so neither die is known to
+  have been checked whole. A whole
   cluster sign-off run took 43 minutes at 12 cores (run *cluster sign-off 5*;
   2 hours 8 minutes in run *cluster sign-off 2*, on another machine).
 - Up to commit d5247a1, `make build/tile/6_final.gds` (and so `make
