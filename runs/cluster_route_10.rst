@@ -14,7 +14,9 @@ database, SPEF and constraints):
   edge. Tile 3's ``scan_in[0]`` leads to five BUFx2 cells (four hold buffers and the input buffer).
   The cluster's last repeater, ``wire2394``, drove 142 um of wire to the pin and reached it with a
   136 ps edge; the first hold buffer behind the pin then took 61 ps. On this path the view was
-  about 52 ps optimistic.
+  about 52 ps optimistic in all (32.5 ps between the two slacks, and the 20.3 ps of the next
+  point). The slow edge accounts for about 30 ps of it, since the next hold buffers, behind sharp
+  edges, take 28 to 31 ps; the rest was not broken down.
 - The two sessions measure the port budgets from different registers: sign-off, with the tiles as
   views, from a cluster register at 499.9 ps (late arrival at SS), flat timing, where the mean
   covers the tiles' registers, from a tile register at 479.6 ps. That makes flat timing 20 ps looser
@@ -35,22 +37,27 @@ cluster-eco-scan``, ``build/cluster/5_3_eco_scan.odb``, now the cluster's routed
 16 chains from ``scan_in`` ports to tiles and the 16 from tiles to ``scan_out`` ports:
 
 - 52 of the 96 chain buffers sized to an SLVT ``BUFx12f``; a ``BUFx16f`` keeps its size on its SLVT
-  master. The first try cut every buffer to ``BUFx12f``, and one that drove 248 um to the next
-  repeater then had a 403 ps edge (two slew pins after its ECO), so it was stopped there.
+  master.
 - 16 repeaters halfway along the wire from a chain's last repeater to a tile's ``scan_in`` pin (88
   to 142 um), and 8 beside the ``scan_out`` pins that drove 86 to 91 um; the other 8 ``scan_out``
   pins drive about 40 um, under the 60 um limit.
-- The 120 chain cells and their 152 nets set don't-touch. A try before that stopped in the ECO
-  script's ``repair_design`` with RSZ-3006: it judged an unrouted chain net on its placement
-  estimate and could not put a buffer before a don't-touch load.
+- The 120 chain cells and their 152 nets set don't-touch.
 - Legalized with every other cell locked (largest move 21.2 um), wires taken off the 84 nets of the
   changed cells, then the ECO script with the first pass's settings: no setup or hold repair was
   needed, 234 nets routed again, no router marker.
 
+Three tries came before this one, on the same input: the first stopped in the script, which looked
+up an inserted repeater by a name that ``insert_buffer`` had changed; the second stopped in the ECO
+script's ``repair_design`` with RSZ-3006, having judged an unrouted chain net on its placement
+estimate and found no way to put a buffer before a don't-touch load, so the chains' nets are now
+set don't-touch too; the third cut every chain buffer to ``BUFx12f``, and one that drove 248 um to
+the next repeater then had a 403 ps edge (two slew pins after its ECO, setup +7.40 ps), so a
+``BUFx16f`` now keeps its size.
+
 Results
 -------
 
-``make build/cluster/5_3_eco_scan.odb cluster-final NUM_CORES=8`` at commit d438bc4, on the tile of
+``make build/cluster/5_3_eco_scan.odb cluster-final NUM_CORES=8`` with the files of commit d438bc4, on the tile of
 run *tile route 9*. On the stage's own extraction: setup +8.92 ps, hold +9.97 ps, no pin over the
 slew or capacitance limits; the final stage reads +8.99 ps and +9.97 ps.
 
