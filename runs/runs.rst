@@ -651,6 +651,16 @@ tiles.
      - no deck class beyond stock in any draw
      - n/a
      - *DRC draws 1: other windows at both levels*
+   * - tile tree 1
+     - 6419c19 (placed tile of tile route 7)
+     - what-if clock trees, stopped before repair: larger sink clusters, BUFx16f tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Tile tree 1: where the tile's insertion delay sits*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -121,7 +121,10 @@ Open:
   in the tile's views, so a change means a new tile and a new cluster. What
   the budget is for holds in flat timing of run *cluster route 10*: hold at
   the tile inputs +39.0 ps at FF, the cluster's `clk` registers at a mean of
-  467.5 ps against the tiles' 439.7 to 449.1 ps, crossings met.
+  467.5 ps against the tiles' 439.7 to 449.1 ps, crossings met. What-if
+  trees with larger sink clusters or BUFx16f did not lower the gated
+  registers, whose latency sits in the clock gates' tree and the two buffer
+  levels under each gate (record *Tile tree 1*).
 - tile utilization below 56% (50.3%; pending row `tile_utilization`):
   outlines of 102.6, 105.3 and 108.0 um did not route or time (records
   *Tile route 3* and *Tile outline 1*); the height is set by the four
