@@ -653,7 +653,7 @@ tiles.
      - *DRC draws 1: other windows at both levels*
    * - tile tree 1
      - 6419c19 (placed tile of tile route 7)
-     - what-if clock trees, stopped before repair: larger sink clusters, BUFx16f tree
+     - what-if clock trees, stopped before repair: larger sink clusters, BUFx16f tree, row trees one level shallower
      - n/a
      - n/a
      - n/a

@@ -5,7 +5,7 @@ The tile's port registers reach a mean of 228 ps at SS in run *tile sign-off 9*,
 of about 200 ps within 20 ps. The tree is in the tile's views, so any change to it means a new
 tile and a new cluster; these what-if runs only look for the change that would pay for that.
 
-Three what-if runs of the tile's clock-tree stage (``flow/scripts/cts.tcl``) on the placed tile of
+What-if runs A, B and D of the tile's clock-tree stage (``flow/scripts/cts.tcl``) on the placed tile of
 the chain (``build/tile/3_place.odb`` of run *tile route 7*), each at four threads with its
 database in a folder of its own, with the chain's settings except the ones named. The figures are
 the stage's report before repair, on placement estimates, against the chain's own stage log (eight
@@ -60,5 +60,12 @@ on the chain's clock-tree database, placement estimates, early arrival at SS):
    266.7 in all
 
 So the gated registers' latency is in the gates' own tree (161 ps to reach the gates, with one
-stage of 80 ps) and in the two buffer levels under each gate (41 ps). The candidates for a rebuild
-are a gates' tree with shorter stages and one buffer level under each gate; none was tried here.
+stage of 80 ps) and in the two buffer levels under each gate (41 ps).
+
+Run E, on a copy of the stage script kept outside the project (same settings as the chain, eight
+threads), took out the top buffer of each gate's row tree (``clkbuf_0_*row_clk``) right after the
+tree was built: 60 such buffers, under 60 of the 118 gates. The report before repair gave gated
+registers at a mean of 233.4 ps and gates at 161.3 ps, as in the chain: the stage's balancing of
+the gate branches then padded the quicker branches back to the gated registers' mean, which the
+other 58 branches hold. A rebuild would have to make every gate branch quicker, or the gates' tree
+itself, before the balancing; no such run was made.
