@@ -53,6 +53,179 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 # of the registers' insertion delay. The gate branches are balanced by measurement further down.
 puts "Builder delay buffers removed: [remove_builder_delay_buffers]"
 
+# Drive each gated row from one buffer
+# The builder puts two buffer levels under a gate for its 32-bit row, 41 ps in all. The buffer right
+# under the gate now takes every register of the row, sized to CTS_ROW_BUF for up to 32 registers and
+# CTS_WIDE_ROW_BUF for up to 64, which brings the row about 10 ps sooner. Larger trees under a gate
+# stay as built.
+set flattened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set top [[lindex $loads 0] getInst]
+  set row_net [[$top findITerm Y] getNet]
+  set nets [list $row_net]
+  set buffers {}
+  set sinks {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $sinks] > 64 || [llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $row_net} {
+      $iterm disconnect
+      $iterm connect $row_net
+    }
+  }
+  foreach buffer $buffers {
+    set out [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  set master [expr {[llength $sinks] > 32 ? $::env(CTS_WIDE_ROW_BUF) : $::env(CTS_ROW_BUF)}]
+  $top swapMaster [[ord::get_db] findMaster $master]
+  incr flattened
+}
+puts "Gated rows on one buffer: $flattened"
+
+# Group points by location
+# Each point is {x y item}. The groups start from points spread evenly in x then y and move to their
+# members' centroids, nearest centroid by Manhattan distance. Returns the centroids and the groups.
+proc location_groups {points count} {
+  set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
+  set centers {}
+  for {set k 0} {$k < $count} {incr k} {
+    set point [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
+    lappend centers [lrange $point 0 1]
+  }
+  for {set iteration 0} {$iteration < 30} {incr iteration} {
+    set members [lrepeat [llength $centers] {}]
+    foreach point $points {
+      set best 0
+      set best_distance 1e30
+      for {set k 0} {$k < [llength $centers]} {incr k} {
+        lassign [lindex $centers $k] cx cy
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centers {}
+    set groups {}
+    foreach group $members {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+      }
+      lappend centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      lappend groups $group
+    }
+  }
+  return [list $centers $groups]
+}
+
+# Rebuild the gates' tree by location
+# The builder's H-tree for the clock gates ran from the port at the south edge to a root 105 um north
+# and back, and one of its four branch buffers drove seven leaf buffers up to 70 um away at 62 to 93 ps
+# of slew. Its gates spread over 35 ps, and balancing padded the rest towards the late ones. Under the
+# builder's root buffer, the gates are now grouped by location into CTS_GATE_LEAVES leaf buffers and
+# the leaves into CTS_GATE_BRANCHES branch buffers, each buffer at its loads' centroid and the root at
+# the branches' centroid.
+set gate_root [clock_tree_tops $root_net gate]
+if {[llength $gate_root] != 1} {
+  error "expected one tree of clock gates on [$root_net getName], found [llength $gate_root]"
+}
+set gate_root [lindex $gate_root 0]
+set gate_root_net [[$gate_root findITerm Y] getNet]
+set nets [list $gate_root_net]
+set buffers {}
+set gate_pins {}
+for {set i 0} {$i < [llength $nets]} {incr i} {
+  foreach iterm [[lindex $nets $i] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    } else {
+      lappend gate_pins $iterm
+    }
+  }
+}
+foreach iterm $gate_pins {
+  $iterm disconnect
+}
+foreach buffer $buffers {
+  set out [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+}
+set tree_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set points {}
+foreach iterm $gate_pins {
+  lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+}
+foreach {level count} [list leaf $::env(CTS_GATE_LEAVES) branch $::env(CTS_GATE_BRANCHES)] {
+  lassign [location_groups $points $count] centers groups
+  set points {}
+  set k 0
+  foreach center $centers group $groups {
+    set buffer [odb::dbInst_create $block $tree_master clkbuf_gates_${level}_$k]
+    set net [odb::dbNet_create $block clkbuf_gates_${level}_${k}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      [lindex $point 2] connect $net
+    }
+    $buffer setLocation [expr {int([lindex $center 0])}] [expr {int([lindex $center 1])}]
+    $buffer setPlacementStatus PLACED
+    lappend points [list {*}$center [$buffer findITerm A]]
+    incr k
+  }
+  puts "Gates' tree: $k $level buffers"
+}
+set sx 0.0
+set sy 0.0
+foreach point $points {
+  [lindex $point 2] connect $gate_root_net
+  set sx [expr {$sx + [lindex $point 0]}]
+  set sy [expr {$sy + [lindex $point 1]}]
+}
+$gate_root setLocation [expr {int($sx / [llength $points])}] [expr {int($sy / [llength $points])}]
+puts "Gates' tree: [llength $buffers] builder buffers replaced, [llength $gate_pins] gates"
+detailed_placement
+
 # One trunk for both trees
 # The builder roots the gates' tree and the registers' tree apart at the port, so paths between
 # them get no clock reconvergence pessimism removal and lost about 40 ps to the 5% derate. One
