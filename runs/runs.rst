@@ -661,6 +661,16 @@ tiles.
      - n/a
      - n/a
      - *Tile tree 1: where the tile's insertion delay sits*
+   * - tile tree 2
+     - e6399c9 (placed tile of tile route 7)
+     - what-if clock trees through repair: gate sizes, one buffer under each gate, gates' tree rebuilt by location
+     - -4.69 (run k2, clock-tree stage)
+     - -19.68
+     - +3.44
+     - n/a
+     - n/a
+     - n/a
+     - *Tile tree 2: a gates' tree built by location*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
