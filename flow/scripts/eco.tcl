@@ -7,7 +7,7 @@ set start [clock seconds]
 
 # Settings a level may leave unset
 foreach {name value} [list ECO_WIRE_CAP_SCALE 1.0 ECO_DRT_END_ITERATION $::env(DRT_END_ITERATION) \
-  GRT_CRITICAL_NETS 0 ECO_SLEW_MARGIN 0 ECO_CAP_MARGIN 0] {
+  GRT_CRITICAL_NETS 0 ECO_SLEW_MARGIN 0 ECO_CAP_MARGIN 0 ECO_SPLIT_WIRE_DELAY 0] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -191,11 +191,53 @@ foreach name [slew_violating_pins] {
     dict set split_nets [get_full_name $net] 1
   }
 }
+# Nets on setup-critical paths with a long wire are cut the same way. With ECO_SPLIT_WIRE_DELAY set
+# (ps), each path under the setup margin (ECO_SETUP_MARGIN, else the flow's SETUP_SLACK_MARGIN) is
+# walked, and a net of two or more loads whose wire delay from its driver to a load on the path
+# exceeds the setting is split. In run tile route 10 a BUFx24 drove 82 loads of the link input
+# queue's write enable over 77 fF; the far loads saw 79 ps of wire delay and a 240 ps edge, under the
+# slew limit, and every path that still missed setup after both passes ran through it.
+if {$::env(ECO_SPLIT_WIRE_DELAY) > 0} {
+  if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set split_margin $::env(ECO_SETUP_MARGIN)
+  } else {
+    set split_margin $::env(SETUP_SLACK_MARGIN)
+  }
+  set wire_nets [dict create]
+  set split_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                     -slack_max $split_margin]
+  foreach path_end $split_paths {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [$pin is_load] && [[lindex $previous 0] is_driver]} {
+        set net [$pin net]
+        set delay [expr {$arrival - [lindex $previous 1]}]
+        if {$net ne "" && $net ne "NULL" && $delay > $::env(ECO_SPLIT_WIRE_DELAY)} {
+          set name [get_full_name $net]
+          if {[llength [get_pins -of_objects $net -filter direction==input]] >= 2} {
+            if {![dict exists $wire_nets $name] || [dict get $wire_nets $name] < $delay} {
+              dict set wire_nets $name $delay
+            }
+          }
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  dict for {name delay} $wire_nets {
+    puts "Wire-delay split: $name, [format %.1f $delay] ps to a load on a path under the margin"
+    dict set split_nets $name 1
+  }
+  puts "Paths under the setup margin walked: [llength $split_paths]; nets over the wire delay: [dict size $wire_nets]"
+}
+
 set split_count 0
 foreach name [dict keys $split_nets] {
   set dbnet [$block findNet $name]
   if {$dbnet eq "NULL"} {
-    error "slew-violating net $name is not in the database"
+    error "net $name, to be split, is not in the database"
   }
   set sinks [reset_tree::sinks $dbnet]
   set groups [reset_tree::groups $sinks 8 20.0]

@@ -73,6 +73,11 @@ TILE_ECO_CAP_MARGIN = 10
 # 20 ps, the estimate came to +2.4 ps (sizing stopped short of the margin) and the routed tile to
 # -5.0 ps, against -15.1 ps when repaired to zero (run tile ECO 5).
 TILE_ECO_SETUP_MARGIN = 20
+# Wire delay (ps) over which a net on a path under the setup margin is split by location. In run tile
+# route 10 the paths that still missed after both passes (-13.7 ps) ran through one BUFx24 net of 82
+# loads whose far loads saw 79 ps of wire and a 240 ps edge; no other net on the 41 paths under the
+# margin had more than 35 ps.
+TILE_ECO_SPLIT_WIRE_DELAY = 40
 
 # Six markers at bank pin rd_out[0] are left by every routing, because the pin lies 0.048 um from the
 # abutting bank's M4 obstruction where wide-metal spacing asks for 0.072 um. The ECO's router stops
@@ -95,7 +100,7 @@ tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATIO
   ECO_WIRE_CAP_SCALE='$(TILE_ECO_WIRE_CAP_SCALE)' GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)' \
   DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)' ECO_DRT_END_ITERATION='$(TILE_ECO_DRT_END_ITERATION)' \
   ECO_SLEW_MARGIN='$(TILE_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(TILE_ECO_CAP_MARGIN)' \
-  ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)'
+  ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)' ECO_SPLIT_WIRE_DELAY='$(TILE_ECO_SPLIT_WIRE_DELAY)'
 
 # Second pass of the ECO
 # The first pass leaves setup at -5.0 ps on its own extraction (run tile ECO 6), on 12 endpoints in
