@@ -671,6 +671,26 @@ tiles.
      - n/a
      - n/a
      - *Tile tree 2: a gates' tree built by location*
+   * - tile route 10
+     - 7390cb5 (tree), 4ddf571 (ECO)
+     - after the threshold swap of launching registers (its own extraction)
+     - +3.62
+     - 0
+     - +5.45
+     - 0
+     - 0 router markers
+     - n/a
+     - *Tile route 10: the gates' tree by location, one buffer under each gate*
+   * - tile sign-off 10
+     - 4ddf571 (tile of tile route 10)
+     - full sign-off run: SIGNOFF FAIL (clocks: clock slew 168.44 ps at TT against 60 ps)
+     - +3.9
+     - 0
+     - +5.4
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - n/a
+     - *Tile route 10*, section *Run tile sign-off 10*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -53,12 +53,60 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 # of the registers' insertion delay. The gate branches are balanced by measurement further down.
 puts "Builder delay buffers removed: [remove_builder_delay_buffers]"
 
-# Drive each gated row from one buffer
+# Group points by location
+# Each point is {x y item}. The groups start from points spread evenly in x then y and move to their
+# members' centroids, nearest centroid by Manhattan distance. Returns the centroids and the groups.
+proc location_groups {points count} {
+  set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
+  set centers {}
+  for {set k 0} {$k < $count} {incr k} {
+    set point [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
+    lappend centers [lrange $point 0 1]
+  }
+  for {set iteration 0} {$iteration < 30} {incr iteration} {
+    set members [lrepeat [llength $centers] {}]
+    foreach point $points {
+      set best 0
+      set best_distance 1e30
+      for {set k 0} {$k < [llength $centers]} {incr k} {
+        lassign [lindex $centers $k] cx cy
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centers {}
+    set groups {}
+    foreach group $members {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+      }
+      lappend centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      lappend groups $group
+    }
+  }
+  return [list $centers $groups]
+}
+
+# Drive each gated row from one buffer level
 # The builder puts two buffer levels under a gate for its 32-bit row, 41 ps in all. The buffer right
-# under the gate now takes every register of the row, sized to CTS_ROW_BUF for up to 32 registers and
-# CTS_WIDE_ROW_BUF for up to 64, which brings the row about 10 ps sooner. Larger trees under a gate
-# stay as built.
+# under the gate now takes every register of the row, which brings the row about 10 ps sooner. The
+# row's registers are cut by location into groups of at most CTS_ROW_SINKS, each driven by a
+# CTS_ROW_BUF at its centroid straight from the gate. One buffer for a whole row (BUFx16f for 32
+# registers, BUFx24 for 64) gave clock edges up to 173 ps at SS on the vector register file's
+# half-rows, which spread over up to 72 um, against sign-off's 60 ps (run tile route 10). Larger trees
+# under a gate stay as built.
 set flattened 0
+set row_buffers 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -104,55 +152,39 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out
   }
-  set master [expr {[llength $sinks] > 32 ? $::env(CTS_WIDE_ROW_BUF) : $::env(CTS_ROW_BUF)}]
-  $top swapMaster [[ord::get_db] findMaster $master]
+  set master [[ord::get_db] findMaster $::env(CTS_ROW_BUF)]
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+  }
+  set count [expr {([llength $sinks] + $::env(CTS_ROW_SINKS) - 1) / $::env(CTS_ROW_SINKS)}]
+  lassign [location_groups $points $count] centers groups
+  set k 0
+  foreach center $centers group $groups {
+    if {$k == 0} {
+      set buffer $top
+      set net $row_net
+      $buffer swapMaster $master
+    } else {
+      set buffer [odb::dbInst_create $block $master [$top getName]_$k]
+      set net [odb::dbNet_create $block [$row_net getName]_$k]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $gate_net
+      foreach point $group {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+    }
+    $buffer setLocation [expr {int([lindex $center 0])}] [expr {int([lindex $center 1])}]
+    $buffer setPlacementStatus PLACED
+    incr k
+  }
+  incr row_buffers $k
   incr flattened
 }
-puts "Gated rows on one buffer: $flattened"
-
-# Group points by location
-# Each point is {x y item}. The groups start from points spread evenly in x then y and move to their
-# members' centroids, nearest centroid by Manhattan distance. Returns the centroids and the groups.
-proc location_groups {points count} {
-  set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
-  set centers {}
-  for {set k 0} {$k < $count} {incr k} {
-    set point [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
-    lappend centers [lrange $point 0 1]
-  }
-  for {set iteration 0} {$iteration < 30} {incr iteration} {
-    set members [lrepeat [llength $centers] {}]
-    foreach point $points {
-      set best 0
-      set best_distance 1e30
-      for {set k 0} {$k < [llength $centers]} {incr k} {
-        lassign [lindex $centers $k] cx cy
-        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
-        if {$distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    set centers {}
-    set groups {}
-    foreach group $members {
-      if {[llength $group] == 0} {
-        continue
-      }
-      set sx 0.0
-      set sy 0.0
-      foreach point $group {
-        set sx [expr {$sx + [lindex $point 0]}]
-        set sy [expr {$sy + [lindex $point 1]}]
-      }
-      lappend centers [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-      lappend groups $group
-    }
-  }
-  return [list $centers $groups]
-}
+puts "Gated rows on one buffer level: $flattened, $row_buffers buffers"
 
 # Rebuild the gates' tree by location
 # The builder's H-tree for the clock gates ran from the port at the south edge to a root 105 um north

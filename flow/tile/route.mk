@@ -18,10 +18,12 @@ TILE_CTS_UNBALANCE_RATIO = 0.5
 TILE_CTS_GATE_MASTER = ICGx4_ASAP7_75t_SL
 TILE_CTS_DELAY_BUF = BUFx4f_ASAP7_75t_SL
 TILE_CTS_BALANCE_STEP = 6
-# Under each gate one buffer drives the row. The gates' own tree has 30 leaf buffers, about four
-# gates each, under six branch buffers.
+# Under each gate one level of buffers drives the row, one buffer for each group of up to 16
+# registers by location (a whole 32-register half-row of the vector register file on one BUFx16f had
+# 173 ps edges at SS in run tile route 10). The gates' own tree has 30 leaf buffers, about four gates
+# each, under six branch buffers.
 TILE_CTS_ROW_BUF = BUFx16f_ASAP7_75t_SL
-TILE_CTS_WIDE_ROW_BUF = BUFx24_ASAP7_75t_SL
+TILE_CTS_ROW_SINKS = 16
 TILE_CTS_GATE_LEAVES = 30
 TILE_CTS_GATE_BRANCHES = 6
 # Banks are clocked from the register tree's root net, three levels above the leaf buffers, ahead of
@@ -91,7 +93,7 @@ tile_CTS_SETTINGS = CTS_WIRE_LAYER='$(TILE_CTS_WIRE_LAYER)' CTS_BUF_LIST='$(TILE
   CTS_GATE_MASTER='$(TILE_CTS_GATE_MASTER)' CTS_DELAY_BUF='$(TILE_CTS_DELAY_BUF)' \
   CTS_BALANCE_STEP='$(TILE_CTS_BALANCE_STEP)' CTS_HOLD_MARGIN='$(TILE_HOLD_MARGIN)' \
   CTS_UNBALANCE_RATIO='$(TILE_CTS_UNBALANCE_RATIO)' CTS_ROW_BUF='$(TILE_CTS_ROW_BUF)' \
-  CTS_WIDE_ROW_BUF='$(TILE_CTS_WIDE_ROW_BUF)' CTS_GATE_LEAVES='$(TILE_CTS_GATE_LEAVES)' \
+  CTS_ROW_SINKS='$(TILE_CTS_ROW_SINKS)' CTS_GATE_LEAVES='$(TILE_CTS_GATE_LEAVES)' \
   CTS_GATE_BRANCHES='$(TILE_CTS_GATE_BRANCHES)'
 tile_GRT_SETTINGS = GRT_LAYER_ADJUSTMENT='$(TILE_GRT_LAYER_ADJUSTMENT)' GRT_HOLD_MARGIN='$(TILE_HOLD_MARGIN)' \
   GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)'
