@@ -219,14 +219,14 @@ $(eval $(call route_stages,tile,cts,$(FLOW_SCRIPTS)/reset_tree.tcl))
 $(eval $(call route_stages,cluster,cluster_cts,$(TILE_ABSTRACT_VIEWS) $(FLOW_SCRIPTS)/cluster_trunk.tcl $(FLOW_SCRIPTS)/reset_tree.tcl))
 
 # Cluster scan port repeaters
-# The chains between the scan ports and the tiles get stronger repeaters on the second ECO pass's
-# database, and the ECO script then times, repairs and routes the result
-# (flow/scripts/cluster_scan_ports.tcl).
-build/cluster/stamp/5_3_eco_scan: build/cluster/5_3_eco_2.odb FORCE
-	$(call content_stamp,$(ROUTE_STAMPS) build/cluster/vars.tcl $(FLOW_SCRIPTS)/cluster_scan_ports.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/reset_tree.tcl build/cluster/5_3_eco_2.odb,$(cluster_ECO_SCAN_SETTINGS))
+# The chains between the scan ports and the tiles get stronger repeaters on the ECO's database that
+# flow/cluster/route.mk names (cluster_SCAN_INPUT), and the ECO script then times, repairs and routes
+# the result (flow/scripts/cluster_scan_ports.tcl).
+build/cluster/stamp/5_3_eco_scan: $(cluster_SCAN_INPUT) FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) build/cluster/vars.tcl $(FLOW_SCRIPTS)/cluster_scan_ports.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/reset_tree.tcl $(cluster_SCAN_INPUT),$(cluster_ECO_SCAN_SETTINGS))
 
 build/cluster/5_3_eco_scan.odb: build/cluster/stamp/5_3_eco_scan
-	$(call route_recipe,cluster,cluster_scan_ports,build/cluster/5_3_eco_2.odb,$(cluster_ECO_SCAN_SETTINGS))
+	$(call route_recipe,cluster,cluster_scan_ports,$(cluster_SCAN_INPUT),$(cluster_ECO_SCAN_SETTINGS))
 
 cluster-eco-scan: build/cluster/5_3_eco_scan.odb
 

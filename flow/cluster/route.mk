@@ -66,6 +66,14 @@ CLUSTER_SCAN_PORT_SEGMENT = 60
 cluster_ECO_SCAN_SETTINGS = $(cluster_ECO_SETTINGS) SCAN_PORT_BUFFER='$(CLUSTER_SCAN_PORT_BUFFER)' \
   SCAN_PORT_SEGMENT='$(CLUSTER_SCAN_PORT_SEGMENT)'
 
+# Input of the scan port stage: the first ECO pass's database
+# On the tile of run tile route 11 the first pass left no slew or capacitance pin and no endpoint under
+# the setup margin (setup +2.05 ps, hold +9.58 ps on its extraction), and the second pass stopped:
+# with nothing to repair, every net keeps its wires, and the ECO script refuses to run repair_timing
+# on a fully routed database (record Cluster route 11). The second pass stays available as make
+# cluster-eco2.
+cluster_SCAN_INPUT = build/cluster/5_3_eco.odb
+
 # Routed database of the cluster: the scan port stage's
 cluster_ROUTED = build/cluster/5_3_eco_scan.odb
 
