@@ -691,6 +691,26 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - n/a
      - *Tile route 10*, section *Run tile sign-off 10*
+   * - tile route 11
+     - d56752d
+     - after the threshold swap (its own extraction)
+     - +4.99
+     - 0
+     - +9.13
+     - 0
+     - 0 router markers
+     - 12,808
+     - *Tile route 11: one level of row buffers in groups of 16*
+   * - tile sign-off 11
+     - 2284cf6 (tile of tile route 11)
+     - full sign-off run: SIGNOFF FAIL (clocks: 10 clock pins at up to 70.1 ps at TT against 60 ps)
+     - +5.2
+     - 0
+     - +9.2
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 12,808
+     - *Tile route 11*, section *Run tile sign-off 11*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
