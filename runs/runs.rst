@@ -711,6 +711,26 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 12,808
      - *Tile route 11*, section *Run tile sign-off 11*
+   * - cluster route 11
+     - d56752d, then 2284cf6 (tile of tile route 11)
+     - final, first ECO pass and the scan port stage
+     - +6.56
+     - 0
+     - +10.01
+     - 0
+     - 0 router markers; no slew pin
+     - 174,318
+     - *Cluster route 11: the cluster on the tile of run tile route 11*
+   * - cluster sign-off 9
+     - 2284cf6 (databases of cluster route 11)
+     - full sign-off run: SIGNOFF FAIL (levels: the tile's run says FAIL)
+     - +6.6
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 174,318
+     - *Cluster route 11*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
