@@ -63,3 +63,5 @@ drop 1.13% (7.9 mV) on VDD and 1.10% on VSS at 357.0 mW; DRC no class beyond sto
 windows (403,006 stock markers in 18 rules); LVS passes (metal and vias traced to the cells' pins,
 no device deck); mutants pass (survivor 98, the ``!bist_busy`` guard, as before); 556,571 um of
 wire, 6,064.0 um2 of standard cells.
+
+``make handoff NUM_CORES=4`` wrote the hand-off views from this run's final databases.
