@@ -103,7 +103,9 @@ proc location_groups {points count} {
 # row's registers are cut by location into groups of at most CTS_ROW_SINKS, each driven by a
 # CTS_ROW_BUF at its centroid straight from the gate. One buffer for a whole row (BUFx16f for 32
 # registers, BUFx24 for 64) gave clock edges up to 173 ps at SS on the vector register file's
-# half-rows, which spread over up to 72 um, against sign-off's 60 ps (run tile route 10). Larger trees
+# half-rows, which spread over up to 72 um, against sign-off's 60 ps (run tile route 10). Grouping
+# by location does not bound a group's size, and groups of 14 to 21 registers gave up to 70 ps at TT
+# (run tile sign-off 11), so the row gets one more group until none is over the limit. Larger trees
 # under a gate stay as built.
 set flattened 0
 set row_buffers 0
@@ -159,7 +161,17 @@ foreach inst [$block getInsts] {
     lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
   }
   set count [expr {([llength $sinks] + $::env(CTS_ROW_SINKS) - 1) / $::env(CTS_ROW_SINKS)}]
-  lassign [location_groups $points $count] centers groups
+  while 1 {
+    lassign [location_groups $points $count] centers groups
+    set largest 0
+    foreach group $groups {
+      set largest [expr {max($largest, [llength $group])}]
+    }
+    if {$largest <= $::env(CTS_ROW_SINKS)} {
+      break
+    }
+    incr count
+  }
   set k 0
   foreach center $centers group $groups {
     if {$k == 0} {

@@ -7,7 +7,7 @@ set start [clock seconds]
 
 # Settings a level may leave unset
 foreach {name value} [list ECO_WIRE_CAP_SCALE 1.0 ECO_DRT_END_ITERATION $::env(DRT_END_ITERATION) \
-  GRT_CRITICAL_NETS 0 ECO_SLEW_MARGIN 0 ECO_CAP_MARGIN 0 ECO_SPLIT_WIRE_DELAY 0] {
+  GRT_CRITICAL_NETS 0 ECO_SLEW_MARGIN 0 ECO_CAP_MARGIN 0 ECO_SPLIT_WIRE_DELAY 0 ECO_SPLIT_REACH 0] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -177,6 +177,7 @@ proc slew_violating_pins {} {
   return [lsort -unique $pins]
 }
 set split_nets [dict create]
+set slew_nets [dict create]
 foreach name [slew_violating_pins] {
   set pin [sta::find_pin $name]
   if {$pin eq "" || $pin eq "NULL"} {
@@ -189,6 +190,7 @@ foreach name [slew_violating_pins] {
   set net [$pin net]
   if {$net ne "" && $net ne "NULL"} {
     dict set split_nets [get_full_name $net] 1
+    dict set slew_nets [get_full_name $net] 1
   }
 }
 # Nets on setup-critical paths with a long wire are cut the same way. With ECO_SPLIT_WIRE_DELAY set
@@ -204,6 +206,7 @@ if {$::env(ECO_SPLIT_WIRE_DELAY) > 0} {
     set split_margin $::env(SETUP_SLACK_MARGIN)
   }
   set wire_nets [dict create]
+  set single_nets [dict create]
   set split_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                      -slack_max $split_margin]
   foreach path_end $split_paths {
@@ -216,10 +219,13 @@ if {$::env(ECO_SPLIT_WIRE_DELAY) > 0} {
         set delay [expr {$arrival - [lindex $previous 1]}]
         if {$net ne "" && $net ne "NULL" && $delay > $::env(ECO_SPLIT_WIRE_DELAY)} {
           set name [get_full_name $net]
-          if {[llength [get_pins -of_objects $net -filter direction==input]] >= 2} {
+          set loads [llength [get_pins -of_objects $net -filter direction==input]]
+          if {$loads >= 2} {
             if {![dict exists $wire_nets $name] || [dict get $wire_nets $name] < $delay} {
               dict set wire_nets $name $delay
             }
+          } elseif {$loads == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+            dict set single_nets $name $delay
           }
         }
       }
@@ -233,28 +239,97 @@ if {$::env(ECO_SPLIT_WIRE_DELAY) > 0} {
   puts "Paths under the setup margin walked: [llength $split_paths]; nets over the wire delay: [dict size $wire_nets]"
 }
 
+# Database net of a timer's net name
+# The timer names a bus bit u/net[7] where the database holds u/net\[7\], so a name that the database
+# does not find is looked up through the timer's net.
+proc eco_db_net {name} {
+  set dbnet [[ord::get_db_block] findNet $name]
+  if {$dbnet eq "NULL"} {
+    set net [sta::find_net $name]
+    if {$net ne "" && $net ne "NULL"} {
+      set dbnet [sta::sta_to_db_net $net]
+    }
+  }
+  return $dbnet
+}
+
+# A group far from the net's driver still hangs on one long wire: in run tile route 12 the second pass
+# split a 39-load scan-enable net of the clock gates into ten groups, and the two groups 87 um from
+# the driver read 410 ps edges on the routed wire (about 190 um of it) against the 320 ps limit. On a
+# net split for its slew, with ECO_SPLIT_REACH set (um), each group whose centroid lies farther than
+# that from the driver (Manhattan) gets a BUFx6f halfway between the two, driving the group's buffer
+# or, for a group of one, its load.
 set split_count 0
+set reach_count 0
 foreach name [dict keys $split_nets] {
-  set dbnet [$block findNet $name]
+  set dbnet [eco_db_net $name]
   if {$dbnet eq "NULL"} {
     error "net $name, to be split, is not in the database"
   }
   set sinks [reset_tree::sinks $dbnet]
   set groups [reset_tree::groups $sinks 8 20.0]
+  set driver {}
+  if {$::env(ECO_SPLIT_REACH) > 0 && [dict exists $slew_nets $name]} {
+    set driver [reset_tree::driver_xy $dbnet]
+  }
   foreach group $groups {
-    if {[llength $group] < 2} {
-      continue
-    }
     set x [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
     set pins [lmap s $group {sta::find_pin [reset_tree::pin_name [lindex $s 0]]}]
-    insert_buffer -net [sta::find_net $name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_SL \
-      -location [list $x $y] -buffer_name slew_split_$split_count -net_name slew_split_net$split_count
-    incr split_count
+    set far 0
+    if {[llength $driver] == 2} {
+      lassign $driver dx dy
+      set far [expr {abs($x - $dx) + abs($y - $dy) > $::env(ECO_SPLIT_REACH)}]
+    }
+    if {[llength $group] >= 2} {
+      set buffer [insert_buffer -net [sta::find_net $name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_SL \
+        -location [list $x $y] -buffer_name slew_split_$split_count -net_name slew_split_net$split_count]
+      set pins [list [sta::find_pin [get_full_name $buffer]/A]]
+      incr split_count
+    } elseif {!$far} {
+      continue
+    }
+    if {$far} {
+      insert_buffer -net [sta::find_net $name] -load_pins $pins -buffer_cell BUFx6f_ASAP7_75t_SL \
+        -location [list [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]] \
+        -buffer_name slew_reach_$reach_count -net_name slew_reach_net$reach_count
+      puts [format "Slew split: %s, group of %d at %.1f um from the driver, repeater halfway" $name \
+        [llength $group] [expr {abs($x - $dx) + abs($y - $dy)}]]
+      incr reach_count
+    }
   }
   puts "Slew split: $name, [llength $sinks] loads in [llength $groups] groups"
 }
-puts "Slew split buffers: $split_count"
+puts "Slew split buffers: $split_count; repeaters halfway to far groups: $reach_count"
+
+# Nets of one load on those paths, over the same wire delay, get a repeater halfway
+# Splitting by location gives a one-load net nothing. In run tile route 12 the worst path after both
+# passes (-8.95 ps) ended in the link's recv_ready register, 112 um from the gate that drives its D
+# pin, with 46 ps of wire on that one net. The repeater, a BUFx6f, stands halfway between the driver
+# and the load.
+set repeater_count 0
+if {$::env(ECO_SPLIT_WIRE_DELAY) > 0} {
+  dict for {name delay} $single_nets {
+    set dbnet [eco_db_net $name]
+    if {$dbnet eq "NULL"} {
+      error "net $name, to be repeated, is not in the database"
+    }
+    set driver [reset_tree::driver_xy $dbnet]
+    set sinks [reset_tree::sinks $dbnet]
+    if {[llength $driver] != 2 || [llength $sinks] != 1} {
+      error "net $name, to be repeated, has [llength $sinks] loads and no single driver"
+    }
+    lassign $driver dx dy
+    lassign [lindex $sinks 0] iterm x y
+    insert_buffer -load_pins [list [sta::find_pin [reset_tree::pin_name $iterm]]] -buffer_cell BUFx6f_ASAP7_75t_SL \
+      -location [list [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]] \
+      -buffer_name wire_repeater_$repeater_count -net_name wire_repeater_net$repeater_count
+    puts [format "Wire repeater: %s, %.1f ps of wire, load %.1f um from the driver" $name $delay \
+      [expr {abs($x - $dx) + abs($y - $dy)}]]
+    incr repeater_count
+  }
+}
+puts "Wire repeaters: $repeater_count"
 report_eco_timing "Timing after the slew split"
 
 # Take the wires off the nets that repair_design changed
@@ -283,8 +358,8 @@ if {[info exists ::env(ECO_UNROUTE_CRITICAL)] && $::env(ECO_UNROUTE_CRITICAL)} {
       if {$net eq "" || $net eq "NULL"} {
         continue
       }
-      set dbnet [$block findNet [get_full_name $net]]
-      if {$dbnet ne "NULL" && ![$dbnet isSpecial] && [$dbnet getSigType] ne "CLOCK"} {
+      set dbnet [eco_db_net [get_full_name $net]]
+      if {$dbnet ne "" && $dbnet ne "NULL" && ![$dbnet isSpecial] && [$dbnet getSigType] ne "CLOCK"} {
         dict set critical_nets [$dbnet getName] 1
       }
     }
@@ -301,8 +376,25 @@ if {[info exists ::env(ECO_UNROUTE_CRITICAL)] && $::env(ECO_UNROUTE_CRITICAL)} {
   puts "Endpoints under the setup margin: $critical_ends; wires taken off their paths' nets: $unrouted"
   report_eco_timing "Timing with the critical nets on estimates"
 }
+# Nothing to repair
+# With no net changed, no setup endpoint under the margin and hold at its margin, the input passes
+# through unchanged with its extraction. Otherwise repair_timing on a fully routed database would ask
+# for global routes of the routed nets, and the stage stops.
 if {[design_is_routed]} {
-  error "repair_design changed no net, so repair_timing would ask for global routes of the routed nets"
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
+  set worst_setup [sta::worst_slack -max]
+  set worst_hold [sta::worst_slack -min]
+  if {$worst_setup < $setup_margin || $worst_hold < $::env(ECO_HOLD_MARGIN)} {
+    error "repair_design changed no net, so repair_timing would ask for global routes of the routed nets\
+      (setup [format %.2f $worst_setup] against $setup_margin, hold [format %.2f $worst_hold] against $::env(ECO_HOLD_MARGIN))"
+  }
+  puts "Nothing to repair: setup [format %.2f $worst_setup] against a margin of $setup_margin,\
+    hold [format %.2f $worst_hold] against $::env(ECO_HOLD_MARGIN); the input passes through"
+  write_db $::env(STAGE_OUTPUT)
+  file copy -force $before_spef $report_dir/${stem}.spef
+  report_design_area
+  puts "ECO finished in [expr {([clock seconds] - $start) / 60}] min"
+  exit
 }
 
 # Repair setup, then hold

@@ -37,9 +37,27 @@ proc report_vt_timing {title} {
 }
 report_vt_timing "Timing before the swap"
 
+# SLVT master of a register
+# Returns the SLVT twin of an LVT or RVT register master, or nothing for any other master. The twin
+# must have the register's outline, or the swap would move pins.
+proc slvt_twin {name master_name} {
+  if {![regexp {^(SDF|DFF)} $master_name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> base vt]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set target [$db findMaster ${base}SL]
+  if {$target eq "NULL"} {
+    error "no master ${base}SL for $name"
+  }
+  set source [$db findMaster $master_name]
+  if {[$target getWidth] != [$source getWidth] || [$target getHeight] != [$source getHeight]} {
+    error "${base}SL and $master_name differ in outline"
+  }
+  return ${base}SL
+}
+
 # Registers that capture a setup miss
 set block [ord::get_db_block]
-set db [ord::get_db]
 set swaps {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   set pin [get_property $path_end endpoint]
@@ -52,19 +70,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   if {![regexp {^(SDF|DFF)} $master_name]} {
     continue
   }
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> base vt]} {
+  set twin [slvt_twin $name $master_name]
+  if {$twin eq ""} {
     puts "Setup endpoint $name is a $master_name, which has no faster threshold"
     continue
   }
-  set target [$db findMaster ${base}SL]
-  if {$target eq "NULL"} {
-    error "no master ${base}SL for $name"
-  }
-  set source [$db findMaster $master_name]
-  if {[$target getWidth] != [$source getWidth] || [$target getHeight] != [$source getHeight]} {
-    error "${base}SL and $master_name differ in outline"
-  }
-  lappend swaps [list $name $master_name ${base}SL]
+  lappend swaps [list $name $master_name $twin]
 }
 
 foreach swap [lsort -unique $swaps] {
@@ -93,15 +104,11 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   }
   set name [get_full_name $inst]
   set master_name [get_property $inst ref_name]
-  if {![regexp {^(SDF|DFF)} $master_name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> base vt]} {
+  set twin [slvt_twin $name $master_name]
+  if {$twin eq ""} {
     continue
   }
-  set target [$db findMaster ${base}SL]
-  set source [$db findMaster $master_name]
-  if {$target eq "NULL" || [$target getWidth] != [$source getWidth] || [$target getHeight] != [$source getHeight]} {
-    error "no SLVT master of $master_name with its outline for launching register $name"
-  }
-  lappend launch_swaps [list $name $master_name ${base}SL]
+  lappend launch_swaps [list $name $master_name $twin]
 }
 foreach swap [lsort -unique $launch_swaps] {
   lassign $swap name from to

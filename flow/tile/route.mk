@@ -18,12 +18,14 @@ TILE_CTS_UNBALANCE_RATIO = 0.5
 TILE_CTS_GATE_MASTER = ICGx4_ASAP7_75t_SL
 TILE_CTS_DELAY_BUF = BUFx4f_ASAP7_75t_SL
 TILE_CTS_BALANCE_STEP = 6
-# Under each gate one level of buffers drives the row, one buffer for each group of up to 16
+# Under each gate one level of buffers drives the row, one buffer for each group of up to 12
 # registers by location (a whole 32-register half-row of the vector register file on one BUFx16f had
-# 173 ps edges at SS in run tile route 10). The gates' own tree has 30 leaf buffers, about four gates
+# 173 ps edges at SS in run tile route 10; groups of 14 to 21 registers, from a limit of 16 that the
+# grouping did not hold, had up to 70 ps at TT in run tile sign-off 11 and up to 76 ps at SS, where
+# groups of 14 to 16 still reached 67 ps). The gates' own tree has 30 leaf buffers, about four gates
 # each, under six branch buffers.
 TILE_CTS_ROW_BUF = BUFx16f_ASAP7_75t_SL
-TILE_CTS_ROW_SINKS = 16
+TILE_CTS_ROW_SINKS = 12
 TILE_CTS_GATE_LEAVES = 30
 TILE_CTS_GATE_BRANCHES = 6
 # Banks are clocked from the register tree's root net, three levels above the leaf buffers, ahead of
@@ -80,6 +82,10 @@ TILE_ECO_SETUP_MARGIN = 20
 # loads whose far loads saw 79 ps of wire and a 240 ps edge; no other net on the 41 paths under the
 # margin had more than 35 ps.
 TILE_ECO_SPLIT_WIRE_DELAY = 40
+# Distance (um) from a net's driver beyond which a group of a net split for its slew gets a repeater
+# halfway. In run tile route 12 the second pass left two scan-enable loads of the clock gates 87 um
+# from their driver at 410 ps against the 320 ps limit; the groups near the driver lay within 35 um.
+TILE_ECO_SPLIT_REACH = 40
 
 # Six markers at bank pin rd_out[0] are left by every routing, because the pin lies 0.048 um from the
 # abutting bank's M4 obstruction where wide-metal spacing asks for 0.072 um. The ECO's router stops
@@ -102,7 +108,8 @@ tile_ECO_SETTINGS = ECO_HOLD_MARGIN='$(TILE_ECO_HOLD_MARGIN)' ECO_MAX_UTILIZATIO
   ECO_WIRE_CAP_SCALE='$(TILE_ECO_WIRE_CAP_SCALE)' GRT_CRITICAL_NETS='$(TILE_GRT_CRITICAL_NETS)' \
   DRT_END_ITERATION='$(TILE_DRT_END_ITERATION)' ECO_DRT_END_ITERATION='$(TILE_ECO_DRT_END_ITERATION)' \
   ECO_SLEW_MARGIN='$(TILE_ECO_SLEW_MARGIN)' ECO_CAP_MARGIN='$(TILE_ECO_CAP_MARGIN)' \
-  ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)' ECO_SPLIT_WIRE_DELAY='$(TILE_ECO_SPLIT_WIRE_DELAY)'
+  ECO_SETUP_MARGIN='$(TILE_ECO_SETUP_MARGIN)' ECO_SPLIT_WIRE_DELAY='$(TILE_ECO_SPLIT_WIRE_DELAY)' \
+  ECO_SPLIT_REACH='$(TILE_ECO_SPLIT_REACH)'
 
 # Second pass of the ECO
 # The first pass leaves setup at -5.0 ps on its own extraction (run tile ECO 6), on 12 endpoints in
