@@ -119,6 +119,69 @@ puts "Launching registers swapped: [llength [lsort -unique $launch_swaps]]"
 if {[llength $launch_swaps] > 0} {
   report_vt_timing "Timing after the launching registers' swap"
 }
+# Leaf clock buffers of the registers that capture a setup miss left by both swaps
+# A slower threshold on the leaf buffer clocks its registers later, which gives the missing path the
+# difference and takes it from the paths that those registers launch. In run tile route 12 the last
+# miss ran from the rx_flit inputs to the link's recv_ready register, 112 um from the gate that drives
+# its D pin, with nothing left to size on the path. Each such leaf buffer is tried on the LVT, then
+# the RVT master of its outline, and the swap stands only if setup TNS improves and the worst hold
+# slack does not fall; otherwise the buffer goes back to its master.
+proc vt_twin {master_name vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> base from] || $from eq $vt} {
+    return ""
+  }
+  set db [ord::get_db]
+  set target [$db findMaster ${base}$vt]
+  set source [$db findMaster $master_name]
+  if {$target eq "NULL" || [$target getWidth] != [$source getWidth] || [$target getHeight] != [$source getHeight]} {
+    return ""
+  }
+  return ${base}$vt
+}
+set leaf_buffers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set inst [[get_property $path_end endpoint] instance]
+  if {$inst eq "NULL" || $inst eq "" || ![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter direction==output]
+  if {[llength $driver] == 1 && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    lappend leaf_buffers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+set leaf_swaps 0
+foreach name [lsort -unique $leaf_buffers] {
+  set master_name [get_property [get_cells $name] ref_name]
+  foreach vt {L R} {
+    set twin [vt_twin $master_name $vt]
+    if {$twin eq ""} {
+      continue
+    }
+    set tns [sta::total_negative_slack -max]
+    set hold [sta::worst_slack -min]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    set new_tns [sta::total_negative_slack -max]
+    set new_hold [sta::worst_slack -min]
+    if {$new_tns > $tns && $new_hold >= $hold} {
+      puts [format "Swapped leaf clock buffer %s from %s to %s: setup TNS %.2f to %.2f, hold %.2f to %.2f" \
+        $name $master_name $twin $tns $new_tns $hold $new_hold]
+      incr leaf_swaps
+      break
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
+    puts [format "Leaf clock buffer %s kept as %s: on %s setup TNS %.2f to %.2f, hold %.2f to %.2f" \
+      $name $master_name $twin $tns $new_tns $hold $new_hold]
+  }
+}
+puts "Leaf clock buffers swapped: $leaf_swaps"
+if {$leaf_swaps > 0} {
+  report_vt_timing "Timing after the leaf clock buffers' swap"
+}
+
 set hold [sta::worst_slack -min]
 if {$hold < 0} {
   error "the threshold swap breaks hold: worst hold slack $hold"
