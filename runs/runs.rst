@@ -711,6 +711,36 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 12,808
      - *Tile route 11*, section *Run tile sign-off 11*
+   * - tile route 12
+     - 3dae70e, then 2bd5102 (threshold swap)
+     - after the threshold swap (its own extraction)
+     - +1.59
+     - 0
+     - +9.94
+     - 0
+     - 0 router markers
+     - 12,889
+     - *Tile route 12: row groups of at most 12 registers*
+   * - tile sign-off 12
+     - 2bd5102 (tile of tile route 12)
+     - full sign-off run: SIGNOFF FAIL (clocks: nothing fails under the pending row tile:clocks:slew/*, which must go)
+     - +1.6
+     - 0
+     - +9.9
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 12,889
+     - *Tile route 12*, section *Run tile sign-off 12*
+   * - tile sign-off 13
+     - 2bd5102 with the row removed (tile of tile route 12)
+     - full sign-off run: **SIGNOFF PASS**
+     - +1.6
+     - 0
+     - +9.9
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 12,889
+     - *Tile route 12*, section *Run tile sign-off 13*
    * - cluster route 11
      - d56752d, then 2284cf6 (tile of tile route 11)
      - final, first ECO pass and the scan port stage

@@ -33,15 +33,15 @@ tile,bench_switch_latency_cycles,5
 tile,bench_tile_stream_flits_per_cycle,1
 tile,bench_window_end_ns,10675.5
 tile,bench_window_start_ns,9856.77
-tile,cell_area_um2,7119.43
+tile,cell_area_um2,7200.57
 tile,core_area_um2,20942.7
 tile,die_area_um2,21003.9
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.00915
+tile,hold_slack_ns,0.009938
 tile,period_ns,1.06666
-tile,power_mw,42.4239
-tile,setup_slack_ns,0.005208
+tile,power_mw,42.6664
+tile,setup_slack_ns,0.001588
 tile,synth_cells,47877
 tile,timed_endpoints,28860
-tile,wire_length_um,503943
+tile,wire_length_um,505973
