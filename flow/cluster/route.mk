@@ -61,10 +61,7 @@ cluster_ECO_2_SETTINGS = $(cluster_ECO_SETTINGS) ECO_UNROUTE_CRITICAL=1
 # CLUSTER_SCAN_PORT_SEGMENT um at a tile's scan pin gets a repeater, for the four scan paths that
 # flat timing of run cluster route 9 missed at SS. The stage then runs the ECO script with the
 # first pass's settings.
-# BUFx16f since run cluster route 12: on BUFx12f the chain from scan_in[7] to tile 3 took 71, 50, 73
-# and 46 ps a stage on its routed wires and missed setup by 8.3 ps after the stage, 12 ps worse than
-# on the estimate; BUFx16f has the same input capacitance and drives the long wires harder.
-CLUSTER_SCAN_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
+CLUSTER_SCAN_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
 CLUSTER_SCAN_PORT_SEGMENT = 60
 cluster_ECO_SCAN_SETTINGS = $(cluster_ECO_SETTINGS) SCAN_PORT_BUFFER='$(CLUSTER_SCAN_PORT_BUFFER)' \
   SCAN_PORT_SEGMENT='$(CLUSTER_SCAN_PORT_SEGMENT)'
