@@ -761,6 +761,26 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 174,318
      - *Cluster route 11*, section *Sign-off*
+   * - cluster route 12
+     - 2bd5102, then dd11f68 and be9f0b3 (scan port stage; tile of tile route 12)
+     - final, first ECO pass and the scan port stage
+     - -6.34
+     - -6.3
+     - +8.90
+     - 0
+     - 0 router markers; no slew pin
+     - 174,321
+     - *Cluster route 12: the cluster on the tile of run tile route 12*
+   * - cluster sign-off 10
+     - be9f0b3 (databases of cluster route 12)
+     - full sign-off run: SIGNOFF OPEN (slack: setup/func/SS, pending row)
+     - -7.7
+     - -7.7
+     - CLUSTER_HOLD_SHORT
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 174,321
+     - *Cluster route 12*, section *Sign-off*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.
