@@ -28,3 +28,37 @@ at commit be9f0b3 (back on ``BUFx12f``), whose databases stand.
 
 The path is timed in func with the half-period budget that the functional mode gives the scan
 ports; it is held in ``signoff/pending`` as ``cluster:slack:setup/func/SS``.
+
+Own checks on the final databases, with run *tile route 12*:
+
+- Flat timing (``make check-flat-timing``, both corners one after the other): SS setup -26.20 ps,
+  one failing endpoint (``scan_in[7]`` into tile 3's input-queue scan input, the path above), hold
+  +21.57 ps; FF setup +140.71 ps, hold +9.93 ps (inside tile 4, the tile's own worst hold path);
+  tile-input hold +24.23 ps at worst at FF (``scan_in[0]`` into tile 0); crossings met at both
+  corners, worst hold +13.82 ps (``cfg_rst_n`` into ``u_control_regs`` at FF), worst setup +46.46 ps
+  (``cfg_clk`` register into ``clk`` at SS); latency at SS, means: tiles' registers 435.9 to
+  444.4 ps, cluster ``clk`` registers 450.1 ps, ``cfg_clk`` registers 469.1 ps.
+- SLVT share (``make check-vt``): 25.1% of the cluster's 39,629 cells, PASS.
+- Scan shift (``make check-scan CHECK_LEVEL=cluster``): all 18 chains pass.
+- Flat gate-level BIST (``make check-gate-bist``): 64 banks pass in each of four runs (seeds 1 to 3
+  and all ones), GATE-BIST PASS.
+- IR-drop sum (``make check-ir-sum`` on runs *tile sign-off 13* and *cluster sign-off 10*): VDD
+  1.563%, 1.954% at 1.25 times; VSS 1.505%, 1.882% at 1.25 times; limit 3%, PASS.
+
+Sign-off
+--------
+
+Run *cluster sign-off 10*: ``signoff run signoff/cluster.toml -j 12 --record`` on the databases of
+this run (commit be9f0b3, with the pending row ``cluster:slack:setup/func/SS`` added and
+``cluster:levels`` removed); about 45 minutes. **SIGNOFF OPEN**, 28 checks passing, ``slack`` open
+(not applicable: frozen, antenna, rebuilt, faults, record). ``levels`` passes on the tile's SIGNOFF
+PASS (run *tile sign-off 13*).
+
+Figures of the run: setup -7.75 ps at SS in func, 1 of 15,205 endpoints (``scan_in[7]`` into tile
+3's ``scan_in[1]``), hold +10.02 ps at FF (a switch FIFO scan path), +4.46 ns of setup in shift; no
+pin over the slew or capacitance limits (worst slew 302.6 ps at SS, against 320 ps); port registers
+within 12.7 ps of their mean at SS for ``clk`` (mean 450.1 ps) and 3.4 ps for ``cfg_clk``
+(469.1 ps); IR drop 1.137% (7.96 mV) on VDD and 1.104% on VSS at 359.0 mW; DRC no class beyond
+stock in 450 of 2,250 windows (404,001 stock markers in 17 rules); LVS passes (metal and vias traced
+to the cells' pins, no device deck); coverage 99.8% of lines and branches; mutants 30 of 30 and 19
+of 20 in control logic; 556,388 um of wire, 6,067.5 um2 of standard cells.

@@ -776,7 +776,7 @@ tiles.
      - full sign-off run: SIGNOFF OPEN (slack: setup/func/SS, pending row)
      - -7.7
      - -7.7
-     - CLUSTER_HOLD_SHORT
+     - +10.0
      - n/a
      - 0 router markers; no deck class beyond stock
      - 174,321

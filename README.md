@@ -50,18 +50,19 @@ LVS passing, SLVT 28.7%, both scan chains shift. Its utilization (49.3% of
 the free area against 56%) is the project's own check and stays open.
 
 The cluster (outline 500 x 450 um), run *cluster route 12* on that tile
-(commit be9f0b3), and its sign-off run *cluster sign-off 10*: CLUSTER_CHECKS
+(commit be9f0b3), and its sign-off run *cluster sign-off 10*: SIGNOFF OPEN, 28
 checks pass and `slack` is open on one endpoint: setup -7.7 ps at SS in func
 from `scan_in[7]` into tile 3 (the scan port chain's routed wires were 12 ps
 slower than their estimate; a try on stronger repeaters was 46 ps short,
 record *Cluster route 12*). `levels` passes on the tile's SIGNOFF PASS. Hold
-CLUSTER_HOLD at FF, no slew or capacitance miss, IR drop CLUSTER_IR, DRC
++10.0 ps at FF, no slew or capacitance miss, IR drop 1.14%, DRC
 clean beyond the stock classes in the windows run, LVS passing. On its final
 netlists with the tile's: flat timing misses setup at SS on the same path
 (-26.2 ps, the only failing endpoint; the tile's view shows less of the
 slow edge at its pin) and meets hold at FF (+9.93 ps; tile inputs +24.2 ps;
 crossings met, hold +13.8 ps), the IR-drop sum at 1.25 times peak is
-IR_SUM, flat gate-level BIST GATE_BIST, all 18 scan chains shift, SLVT
+1.95% on VDD and 1.88% on VSS, flat gate-level BIST passes all 64 banks in
+four runs, all 18 scan chains shift, SLVT
 25.1% (record *Cluster route 12*).
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
@@ -91,11 +92,11 @@ the cluster's is OPEN on one setup path (see the status above).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster -7.7 ps on one endpoint (`scan_in[7]` into tile 3 in func; pending row `cluster:slack:setup/func/SS`), shift CLUSTER_SHIFT; flat -26.2 ps on the same path, the only failing endpoint | tile sign-off 13, cluster sign-off 10, flat timing on cluster route 12 | open at the cluster |
-| Hold, FF, 8 ps | met | tile +9.9 ps; cluster CLUSTER_HOLD; flat +9.93 ps, tile inputs +24.2 ps at worst; `clk`/`cfg_clk` crossings met, hold +13.8 ps at worst | tile sign-off 13, cluster sign-off 10, flat timing on cluster route 12 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.3085 ns against 0.32 ns); cluster: CLUSTER_SLEW | tile sign-off 13, cluster sign-off 10 | met |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster -7.7 ps on one endpoint (`scan_in[7]` into tile 3 in func; pending row `cluster:slack:setup/func/SS`), shift +4.46 ns; flat -26.2 ps on the same path, the only failing endpoint | tile sign-off 13, cluster sign-off 10, flat timing on cluster route 12 | open at the cluster |
+| Hold, FF, 8 ps | met | tile +9.9 ps; cluster +10.0 ps; flat +9.93 ps, tile inputs +24.2 ps at worst; `clk`/`cfg_clk` crossings met, hold +13.8 ps at worst | tile sign-off 13, cluster sign-off 10, flat timing on cluster route 12 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.3085 ns against 0.32 ns); cluster: none (worst 302.6 ps) | tile sign-off 13, cluster sign-off 10 | met |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps; clock-pin edges at most 60 ps | port registers at a mean of 225.0 ps at SS, the farthest 19.6 ps from it; clock-pin edges at most 36.1 ps at TT (sign-off's clocks check passes) | tile sign-off 13 | mean 5 ps over the band's top (open) |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | CLUSTER_CLOCKS; flat at SS: tiles' registers at means of 435.9 to 444.4 ps, the cluster's `clk` registers 450.1 ps, `cfg_clk` registers 469.1 ps | cluster sign-off 10, flat timing on cluster route 12 | CLUSTER_CLOCKS_STATE |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.7 ps of their mean (450.1 ps for `clk`) and 3.4 ps (469.1 ps for `cfg_clk`) at SS at sign-off (sign-off's clocks check passes); flat at SS: tiles' registers at means of 435.9 to 444.4 ps, the cluster's `clk` registers 450.1 ps, `cfg_clk` registers 469.1 ps | cluster sign-off 10, flat timing on cluster route 12 | met |
 | Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 505,970 um of wire; sign-off's routing check passes | tile route 12, tile sign-off 13 | met |
 | Cluster routing | no router marker | no overflow, no marker after detailed routing, after the ECO pass and after the scan port stage; 538,608 vias; sign-off's routing check passes | cluster route 12, cluster sign-off 10 | met |
 | Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 12, cluster route 12 | met |
@@ -103,15 +104,15 @@ the cluster's is OPEN on one setup path (see the status above).
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | GATE_BIST_ROW | cluster route 12 (tile route 12) | GATE_BIST_STATE |
-| Coverage | 90% of lines and branches | tile 100% and 100%; cluster CLUSTER_COV | tile sign-off 13, cluster sign-off 10 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | tile 30 and 18; cluster CLUSTER_MUT | tile sign-off 13, cluster sign-off 10 | met; survivors listed below |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 12 (tile route 12) | met |
+| Coverage | 90% of lines and branches | tile 100% and 100%; cluster 99.8% and 99.8% | tile sign-off 13, cluster sign-off 10 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | tile 30 and 18; cluster 30 and 19 | tile sign-off 13, cluster sign-off 10 | met; survivors listed below |
 | SLVT share | at most 32% of cells | tile 28.7% of 50,990 cells, cluster 25.1% of 39,629 cells | `make check-vt` on tile route 12 and cluster route 12 | met |
 | Tile utilization | 56% of the free area | 49.3% routed (48.7% on run *tile route 11*, 50.3% on run *tile route 9*); outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 12 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: IR_SUM (limit 3%) (`make check-ir-sum`); tile 0.43% at 42.7 mW, cluster grid CLUSTER_IR | tile sign-off 13, cluster sign-off 10 | IR_STATE |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (23,150 stock markers in 13 rules); cluster: CLUSTER_DRC; LVS passes at both levels (traced without a device deck); other window draws passed on earlier databases, four at the tile and one at the cluster (record *DRC draws 1*), and were not run again | tile sign-off 13, cluster sign-off 10, DRC draws 1 | met in the windows run |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.43% at 42.7 mW, cluster grid 1.14% at 359.0 mW | tile sign-off 13, cluster sign-off 10 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (23,150 stock markers in 13 rules); cluster: none beyond stock in 450 of 2,250 windows (404,001 stock markers in 17 rules); LVS passes at both levels (traced without a device deck); other window draws passed on earlier databases, four at the tile and one at the cluster (record *DRC draws 1*), and were not run again | tile sign-off 13, cluster sign-off 10, DRC draws 1 | met in the windows run |
 | Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 50,990 placed | tile sign-off 13 | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | CLUSTER_CELLS | cluster sign-off 10 | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,629 placed | cluster sign-off 10 | within the size limit |
 
 ## What is closed and what is open
 
