@@ -62,3 +62,5 @@ within 12.7 ps of their mean at SS for ``clk`` (mean 450.1 ps) and 3.4 ps for ``
 stock in 450 of 2,250 windows (404,001 stock markers in 17 rules); LVS passes (metal and vias traced
 to the cells' pins, no device deck); coverage 99.8% of lines and branches; mutants 30 of 30 and 19
 of 20 in control logic; 556,388 um of wire, 6,067.5 um2 of standard cells.
+
+``make handoff NUM_CORES=4`` wrote the hand-off views from this run's final databases.
