@@ -278,9 +278,10 @@ Known weaknesses:
   were then written from the clock-tree database. Runs named before run
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
-- CI took 905 s (13 steps passing) on a fresh clone of commit f8a1c1a with
-  an empty HOME, under its 20-minute aim; earlier runs on this machine took
-  21 to 37 minutes, so the margin depends on the machine's load.
+- CI took 1,008 s (13 steps passing) on a fresh clone of commit b24b794
+  with an empty HOME, under its 20-minute aim (905 s on commit f8a1c1a);
+  earlier runs on this machine took 21 to 37 minutes, so the margin depends
+  on the machine's load.
 - The tile's second ECO pass exists because `repair_timing` crashed (signal
   11 in the global router's callback) on a database with every net routed;
   the pass takes the wires off the nets of the paths under the 20 ps margin
