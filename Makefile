@@ -57,6 +57,7 @@ signoff-checks: signoff-tile signoff-cluster
 	$(MAKE) check-flat-timing
 	$(MAKE) check-ir-sum
 	$(MAKE) check-gate-bist
+	$(MAKE) check-scan-isolation
 
 # Hand-off views
 HANDOFF_VIEWS = build/cluster/6_final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib \

@@ -50,6 +50,7 @@ step model-selftest python3 model/tringa_model.py --selftest
 step cases-current bash tests/make_cases.sh --check
 step ir-sum-selftest bash tests/ir_sum_test.sh
 step flat-timing-selftest bash tests/flat_timing_test.sh
+step scan-isolation-selftest bash tests/scan_isolation_test.sh
 step bench-cluster signoff_step build/ci/bench-cluster.log signoff/cluster.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/cluster.ci
 step bench-tile signoff_step build/ci/bench-tile.log signoff/tile.toml -j 8 --only lock,design,bench,coverage --out build/signoff/tile.ci
 

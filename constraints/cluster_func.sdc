@@ -33,3 +33,11 @@ set budget(scan) 533
 set budget(cfg_scan) 1067
 
 source constraints/cluster_ports.sdc
+
+# Scan inputs in functional mode
+# With scan_en at 0 every scan flop loads its D input, and each scan_in port reaches nothing but the
+# SI pins of scan flops, through buffers, in the cluster and in the tiles. So no value on a scan_in
+# port reaches a register or an output in this mode, and its setup check is false. The proof is the
+# structural check tools/scan_isolation.py on the final netlists of both levels
+# (make check-scan-isolation). The hold check stays, and the shift mode times these paths in full.
+set_false_path -setup -from [get_ports scan_in*]

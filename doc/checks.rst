@@ -71,6 +71,32 @@ Output goes to ``build/checks/``.
      - Capture and ATPG. Shift timing: the models have no delay, and each flop's output is
        delayed by 10 ps only to keep the clock order.
 
+Scan input isolation
+--------------------
+
+``check-scan-isolation`` (``tools/scan_isolation.py``) is the proof behind the functional mode's
+false setup paths from the ``scan_in`` ports (*Tringa physical flow*, section "Port budgets"). It
+reads the final netlists of the tile and the cluster (``GATE_BIST_TILE``, ``GATE_BIST_CLUSTER``)
+and holds three facts, failing on any other finding:
+
+1. ``scan_en`` reaches the ``SE`` pin of every scan flop that a scan input reaches through buffers
+   and an even number of inverters only, so the pin is 0 whenever ``scan_en`` is 0; at the
+   cluster the same holds for each tile's ``scan_en`` pin, and inside the tile for its flops.
+2. Each ``scan_in`` port reaches, through buffers and inverters only, nothing but ``SI`` pins of
+   ``SDFH``/``SDFL`` flops and, at the cluster, ``scan_in`` pins of tiles whose own ``scan_in``
+   port passed the same test in the tile's netlist. A gate, a ``D`` pin, a macro pin, an output
+   port, or no ``SI`` pin at all fails.
+3. In the kit's TT sequential Liberty of each flop's flavour, the ``ff`` group's ``next_state``
+   gives the same value for ``SI`` at 0 and at 1 whenever ``SE`` is 0, for every value of the
+   other pins.
+
+``tests/scan_isolation_test.sh`` (in CI) runs it on two hand-written fixture netlists, which pass,
+and on eleven broken inputs, each of which must fail with its own message: a gate on a scan
+input, an inverted or foreign ``SE`` or tile ``scan_en``, a scan input on a ``D`` pin or an output
+port, a scan input that reaches no ``SI`` pin, a broken tile input seen from the cluster, a
+missing netlist or Liberty folder, and a Liberty folder whose flops load ``SI`` whatever ``SE`` is.
+The proof is structural: it does not simulate, and it covers only what it traces from the ports.
+
 Scan shift at the cluster
 -------------------------
 

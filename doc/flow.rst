@@ -156,6 +156,18 @@ period is split in half (533 ps). Minimum delays are 0 ps from the mean clock ar
 own ports take the specification's budgets: 427 ps on the mesh ports against ``clk`` and 1,067 ps
 on the AXI ports against ``cfg_clk``.
 
+The scan ports take 533 ps in functional mode, against the clock of the chain behind them, and
+5 ns in the shift mode. At the cluster, functional mode declares the setup check from each
+``scan_in`` port false (``set_false_path -setup``), because ``scan_en`` is held at 0 there: every
+scan flop then loads its D input, and a ``scan_in`` port reaches nothing but scan flops' SI pins
+through buffers, in the cluster and in the tiles. ``tools/scan_isolation.py`` (``make
+check-scan-isolation``) proves those three facts on the final netlists of both levels, and its
+fixture test (``tests/scan_isolation_test.sh``) shows it failing on eleven broken netlists and
+Liberty folders. The hold check stays. The exception followed run *cluster sign-off 10*, in which
+the only failing path ran from ``scan_in[7]`` into tile 3 in functional mode (record *Cluster route
+12*); the tile's own constraints keep the functional setup check on its scan inputs, which it
+meets.
+
 Paths between ``clk`` and ``cfg_clk`` carry 52 ps of setup and 28 ps of hold uncertainty, which is
 the usual 32 ps and 8 ps plus the chip's 20 ps of skew between the two clock ports. Both periods are
 rounded down by 10 fs (1,066.66 ps and 2,133.32 ps) so that ``cfg_clk`` is exactly two ``clk``
@@ -442,7 +454,9 @@ size on its SLVT master), puts a repeater halfway along a wire of more than 60 u
 last repeater to a tile's ``scan_in`` pin, and one beside a tile's ``scan_out`` pin that drives more
 than 60 um; the chain cells and nets are set don't-touch. It then runs the ECO script on the result,
 with the first pass's settings, which times it on the extraction, repairs and routes the nets
-without wires (record *Cluster route 10: scan port repeaters*).
+without wires (record *Cluster route 10: scan port repeaters*). Since the functional mode's setup
+check from the ``scan_in`` ports was declared false (section "Port budgets"), the stage's sizing
+serves the scan_out paths, the hold checks and the edges on those chains; it was kept unchanged.
 
 Status
 ~~~~~~

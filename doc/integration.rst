@@ -19,6 +19,14 @@ pins are on the west edge.
 In scan shift mode the chip drives the 100 MHz shift clock on both ports and
 holds ``scan_en`` at 1.
 
+In functional mode the chip must hold ``scan_en`` at 0. The cluster's
+functional constraints then time no setup check from the ``scan_in`` ports,
+because with ``scan_en`` at 0 no value on them reaches a register (the
+structural check ``make check-scan-isolation`` proves this on the final
+netlists). Their hold checks stay, against 0 ps of input delay, so the chip may
+leave ``scan_in`` static or drive it from any register on ``clk`` (or
+``cfg_clk`` for ``scan_in[17]``). The shift mode times every scan port in full.
+
 Resets
 ------
 

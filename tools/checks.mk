@@ -46,7 +46,13 @@ check-ir-sum:
 GATE_BIST_TILE ?= build/tile/6_final.v
 GATE_BIST_CLUSTER ?= build/cluster/6_final.v
 
-.PHONY: check-gate-bist
+.PHONY: check-gate-bist check-scan-isolation
 
 check-gate-bist:
 	bash tools/gate_bist.sh $(GATE_BIST_TILE) $(GATE_BIST_CLUSTER)
+
+# Structural proof that no scan_in port reaches a register in functional mode, the reason for that
+# mode's false setup paths from the scan inputs (constraints/cluster_func.sdc)
+check-scan-isolation:
+	python3 tools/scan_isolation.py --tile $(GATE_BIST_TILE) --cluster $(GATE_BIST_CLUSTER) \
+	  --stdcell $(FLOW_HOME)/platforms/asap7/verilog/stdcell --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
