@@ -30,6 +30,15 @@ sdc = ["constraints/cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
 
+# The functional constraints declare setup from the scan_in ports false, so the crossing search takes
+# them as asynchronous inputs. Those into the cluster's own scan flops are scan paths, which it does
+# not judge; these sixteen enter the tiles' scan_in pins.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "with scan_en at 0 in functional mode every scan flop loads its D input, and each scan_in port reaches only SI pins of scan flops in the tiles, so no value on it reaches a register (Tringa physical flow, section Port budgets; proved on the final netlists of both levels by make check-scan-isolation); hold from these ports is still timed, and the shift mode times them against its clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
