@@ -252,9 +252,11 @@ define abstract_session
 endef
 
 # Tile abstract
-# The abstract is written from the newest of the final, clock-tree, placed and floorplan databases.
-# Sign-off also times a typical corner.
-TILE_ABSTRACT_SOURCE = $(firstword $(shell ls -t build/tile/6_final.odb build/tile/4_cts.odb build/tile/3_place.odb build/tile/2_floorplan.odb 2>/dev/null))
+# The abstract is written from the furthest database that exists: the final, clock-tree, placed or
+# floorplan one. Sign-off also times a typical corner. (The newest by date was taken before: a
+# stage rebuilt to the same content gave the floorplan database a later date than the final one,
+# and `make handoff` then wrote the tile's views from the floorplan and started the cluster again.)
+TILE_ABSTRACT_SOURCE = $(firstword $(wildcard build/tile/6_final.odb build/tile/4_cts.odb build/tile/3_place.odb build/tile/2_floorplan.odb))
 TILE_ABSTRACT_VIEWS = build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_fast.lib build/tile/tile_typical.lib
 
 build/tile_abstract/stamp: FORCE

@@ -781,6 +781,46 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 174,321
      - *Cluster route 12*, section *Sign-off*
+   * - tile route 13
+     - 83b42a7 (from an empty build; inputs of tile route 12)
+     - final, with both ECO passes and the threshold swap
+     - +1.59
+     - 0
+     - +9.94
+     - 0
+     - 0 router markers
+     - 12,889
+     - *Cluster route 13: both levels rebuilt, scan inputs false for setup in func*
+   * - tile sign-off 14
+     - 83b42a7 (tile of tile route 13), without ``--record``
+     - full sign-off run: **SIGNOFF PASS** (``record`` passes against tile sign-off 13)
+     - +1.6
+     - 0
+     - +9.9
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 12,889
+     - *Cluster route 13*
+   * - cluster route 13
+     - 83b42a7 (tile of tile route 13)
+     - final, first ECO pass and the scan port stage
+     - +0.97
+     - 0
+     - +10.00
+     - 0
+     - 0 router markers; no slew pin
+     - 174,322
+     - *Cluster route 13*
+   * - cluster sign-off 11
+     - 8c20765 (databases of cluster route 13)
+     - full sign-off run: **SIGNOFF PASS**
+     - +1.0
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - 174,322
+     - *Cluster route 13*, section *Sign-off, and a rebuild that a hand-off started*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

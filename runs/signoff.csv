@@ -10,18 +10,18 @@ cluster,bench_switch_latency_cycles,5
 cluster,bench_tile_stream_flits_per_cycle,1
 cluster,bench_window_end_ns,10675.5
 cluster,bench_window_start_ns,9856.77
-cluster,cell_area_um2,6067.53
+cluster,cell_area_um2,6067.89
 cluster,core_area_um2,224769
 cluster,die_area_um2,225000
-cluster,excepted_endpoints,0
-cluster,exceptions,2
-cluster,hold_slack_ns,0.010015
+cluster,excepted_endpoints,18
+cluster,exceptions,3
+cluster,hold_slack_ns,0.010001
 cluster,period_ns,1.06666
-cluster,power_mw,359.012
-cluster,setup_slack_ns,-0.007748
+cluster,power_mw,359.028
+cluster,setup_slack_ns,0.000974
 cluster,synth_cells,32199
-cluster,timed_endpoints,30672
-cluster,wire_length_um,556388
+cluster,timed_endpoints,30654
+cluster,wire_length_um,556511
 tile,bench_bist_macros_passed,64
 tile,bench_flits_per_cycle,1
 tile,bench_load_to_use_cycles,4

@@ -18,52 +18,46 @@ both sides), drawn from its GDS by `make tile-image`. Later cluster runs
 placed the tiles and the spine in the same places; their own placements were
 not drawn.
 
-**Status: the tile is signed off at commit 2bd5102 (run *tile sign-off
-13*: SIGNOFF PASS, 28 checks). The cluster built on it is not: run *cluster
-sign-off 10* misses setup by 7.7 ps at SS in func on one path, from
-`scan_in[7]` into tile 3's `scan_in[1]`, which stands as a pending row
-(`cluster:slack:setup/func/SS`), so its verdict is SIGNOFF OPEN, not PASS.**
-Both levels are routed to GDS at full size, with scan chains stitched, and
-every check of `signoff` has been run on each level.
+**Status: both levels are signed off. The tile: run *tile sign-off 14*
+(SIGNOFF PASS, 29 checks) on run *tile route 13*; the cluster: run *cluster
+sign-off 11* (SIGNOFF PASS, 29 checks) on run *cluster route 13*; both
+built from an empty `build/` at commit 83b42a7 with the sign-off
+configuration of commit 8c20765 (record *Cluster route 13*).** The one
+change from the runs before (commit be9f0b3) is a timing exception in the
+cluster's functional mode: the setup check from every `scan_in` port is
+declared false, because `scan_en` is held at 0 in that mode, and
+`make check-scan-isolation` proves on the final netlists of both levels that
+no `scan_in` value then reaches a register (*Tringa physical flow*,
+section "Port budgets"). Run *cluster sign-off 10* had failed only on such a path
+(`scan_in[7]` into tile 3, -7.7 ps). Hold from those ports is still timed,
+and the shift mode times them in full.
 
-Both levels were signed off before, on databases that the current commit no
-longer builds: run *tile sign-off 9* (commit 899dbf1, tile of run *tile route
-9*) and run *cluster sign-off 8* (commit d438bc4, cluster of run *cluster
-route 10*) gave SIGNOFF PASS with 28 and 29 checks. That tile's clock tree put
-its port registers at a mean of 228 ps at SS against a budget of about 200 ps.
-The clock-tree stage was then rebuilt (records *Tile tree 2*, *Tile route 10*
-to *Tile route 12*): the clock gates' tree is built by location, and under
-each gate one level of buffers drives groups of at most 12 registers, so the
-port registers now come at 225.0 ps, the farthest 19.6 ps from the mean (run
-*tile sign-off 13*). The ECO stage also splits nets with long wires on
-setup-critical paths, and the threshold stage also swaps registers that
-launch the last misses and the leaf clock buffer of a register that still
-captures one (records *Tile route 10* and *Tile route 12*).
+The tile (outline 113.4 x 185.22 um), run *tile route 13*, came out the same
+as run *tile route 12* at every stage compared, and run *tile sign-off 14*
+passes sign-off's `record` check against run *tile sign-off 13*: setup
++1.6 ps at SS, hold +9.9 ps at FF, clock-pin slew 36.1 ps at TT against
+60 ps, no data-pin slew or capacitance miss, IR drop 0.43%, DRC clean beyond
+the stock classes in the windows run, LVS passing, SLVT 28.7%, both scan
+chains shift. Its utilization (49.3% of the free area against 56%) is the
+project's own check and stays open.
 
-The tile (outline 113.4 x 185.22 um), run *tile route 12* (commits 3dae70e
-and 2bd5102) and its sign-off run *tile sign-off 13* (commit 2bd5102 with
-the pending row `tile:clocks:slew/*` removed, figures in `runs/signoff.csv`):
-**SIGNOFF PASS**, 28 checks. Setup +1.6 ps at SS, hold +9.9 ps at FF,
-clock-pin slew 36.1 ps at TT against 60 ps, no data-pin slew or capacitance
-miss, IR drop 0.43%, DRC clean beyond the stock classes in the windows run,
-LVS passing, SLVT 28.7%, both scan chains shift. Its utilization (49.3% of
-the free area against 56%) is the project's own check and stays open.
+The cluster (outline 500 x 450 um), run *cluster route 13*, and run
+*cluster sign-off 11*: setup +0.97 ps at SS in func (inside the switch, from
+input 7's FIFO head to output 2's `out_flit[62]`), shift +4.47 ns, hold
++10.0 ps at FF, no slew or capacitance miss (worst 304.0 ps against 320 ps), IR drop 1.14% on VDD and 1.10% on VSS at 359.0 mW, DRC clean beyond the stock classes
+in the windows run, LVS passing; `levels` passes on the tile's PASS. On its
+final netlists with the tile's: flat timing meets setup at SS (+0.97 ps, the
+same switch path) and hold at FF (+9.93 ps; tile inputs +28.8 ps; crossings
+met, hold +14.1 ps, setup +2.7 ps from `cfg_clk` into `clk`), the IR-drop sum
+at 1.25 times peak is 1.95% on VDD and 1.88% on VSS, flat gate-level BIST passes all 64 banks in
+four runs, all 18 scan chains shift, SLVT 25.1%, scan inputs isolated in
+func (record *Cluster route 13*).
 
-The cluster (outline 500 x 450 um), run *cluster route 12* on that tile
-(commit be9f0b3), and its sign-off run *cluster sign-off 10*: SIGNOFF OPEN, 28
-checks pass and `slack` is open on one endpoint: setup -7.7 ps at SS in func
-from `scan_in[7]` into tile 3 (the scan port chain's routed wires were 12 ps
-slower than their estimate; a try on stronger repeaters was 46 ps short,
-record *Cluster route 12*). `levels` passes on the tile's SIGNOFF PASS. Hold
-+10.0 ps at FF, no slew or capacitance miss, IR drop 1.14%, DRC
-clean beyond the stock classes in the windows run, LVS passing. On its final
-netlists with the tile's: flat timing misses setup at SS on the same path
-(-26.2 ps, the only failing endpoint; the tile's view shows less of the
-slow edge at its pin) and meets hold at FF (+9.93 ps; tile inputs +24.2 ps;
-crossings met, hold +13.8 ps), the IR-drop sum at 1.25 times peak is
-1.95% on VDD and 1.88% on VSS, flat gate-level BIST passes all 64 banks in
-four runs, all 18 scan chains shift, SLVT
-25.1% (record *Cluster route 12*).
+Earlier sign-offs: runs *tile sign-off 9* and *cluster sign-off 8*
+(commits 899dbf1 and d438bc4) passed on databases that the current commit
+no longer builds; the clock-tree stage was rebuilt after them (records *Tile
+tree 2*, *Tile route 10* to *Tile route 12*), so the tile's port registers
+come at 225.0 ps, the farthest 19.6 ps from the mean.
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -83,36 +77,36 @@ the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*.
 ## Targets
 
 Figures are from the runs named, listed in `runs/runs.rst`: the tile of run
-*tile route 12* and its sign-off run *tile sign-off 13* (commit 2bd5102); the
-cluster of run *cluster route 12* (commit be9f0b3) and its sign-off run
-*cluster sign-off 10*; flat timing, the IR-drop sum, scan shift and flat
-gate-level BIST on those final databases (record *Cluster route 12*). The
-sign-off figures are also in `runs/signoff.csv`. The tile's run is a PASS;
-the cluster's is OPEN on one setup path (see the status above).
+*tile route 13* and its sign-off run *tile sign-off 14* (commit 83b42a7; the
+same figures as runs *tile route 12* and *tile sign-off 13*); the cluster of
+run *cluster route 13* (commit 83b42a7) and its sign-off run *cluster
+sign-off 11* (commit 8c20765); flat timing, the IR-drop sum, scan shift,
+scan isolation and flat gate-level BIST on those final databases (record
+*Cluster route 13*). The sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster -7.7 ps on one endpoint (`scan_in[7]` into tile 3 in func; pending row `cluster:slack:setup/func/SS`), shift +4.46 ns; flat -26.2 ps on the same path, the only failing endpoint | tile sign-off 13, cluster sign-off 10, flat timing on cluster route 12 | open at the cluster |
-| Hold, FF, 8 ps | met | tile +9.9 ps; cluster +10.0 ps; flat +9.93 ps, tile inputs +24.2 ps at worst; `clk`/`cfg_clk` crossings met, hold +13.8 ps at worst | tile sign-off 13, cluster sign-off 10, flat timing on cluster route 12 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.3085 ns against 0.32 ns); cluster: none (worst 302.6 ps) | tile sign-off 13, cluster sign-off 10 | met |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster +0.97 ps (input 7's FIFO head into output 2's `out_flit[62]` in the switch), shift +4.47 ns; flat +0.97 ps on the same path; setup from `scan_in` false in func (proof: `make check-scan-isolation`) | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
+| Hold, FF, 8 ps | met | tile +9.9 ps; cluster +10.0 ps; flat +9.93 ps, tile inputs +28.8 ps at worst; `clk`/`cfg_clk` crossings met, hold +14.1 ps and setup +2.7 ps at worst | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.3085 ns against 0.32 ns); cluster: none (worst 304.0 ps) | tile sign-off 14, cluster sign-off 11 | met |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps; clock-pin edges at most 60 ps | port registers at a mean of 225.0 ps at SS, the farthest 19.6 ps from it; clock-pin edges at most 36.1 ps at TT (sign-off's clocks check passes) | tile sign-off 13 | mean 5 ps over the band's top (open) |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.7 ps of their mean (450.1 ps for `clk`) and 3.4 ps (469.1 ps for `cfg_clk`) at SS at sign-off (sign-off's clocks check passes); flat at SS: tiles' registers at means of 435.9 to 444.4 ps, the cluster's `clk` registers 450.1 ps, `cfg_clk` registers 469.1 ps | cluster sign-off 10, flat timing on cluster route 12 | met |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 14.0 ps of their mean (454.2 ps for `clk`) and 3.2 ps (469.6 ps for `cfg_clk`) at SS at sign-off; clock-pin edges at most 28.9 ps at TT (sign-off's clocks check passes); flat at SS: tiles' registers at means of 435.9 to 445.7 ps, the cluster's `clk` registers 454.2 ps, `cfg_clk` registers 469.6 ps | cluster sign-off 11, flat timing on cluster route 13 | met |
 | Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 505,970 um of wire; sign-off's routing check passes | tile route 12, tile sign-off 13 | met |
-| Cluster routing | no router marker | no overflow, no marker after detailed routing, after the ECO pass and after the scan port stage; 538,608 vias; sign-off's routing check passes | cluster route 12, cluster sign-off 10 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95) | tile route 12, cluster route 12 | met |
+| Cluster routing | no router marker | no overflow, no marker after detailed routing, after the ECO pass and after the scan port stage; 556,308 um of wire, 538,248 vias; sign-off's routing check passes | cluster route 13, cluster sign-off 11 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95); every `scan_in` isolated from the registers with `scan_en` at 0 | tile route 13, cluster route 13 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 12 (tile route 12) | met |
-| Coverage | 90% of lines and branches | tile 100% and 100%; cluster 99.8% and 99.8% | tile sign-off 13, cluster sign-off 10 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | tile 30 and 18; cluster 30 and 19 | tile sign-off 13, cluster sign-off 10 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 28.7% of 50,990 cells, cluster 25.1% of 39,629 cells | `make check-vt` on tile route 12 and cluster route 12 | met |
-| Tile utilization | 56% of the free area | 49.3% routed (48.7% on run *tile route 11*, 50.3% on run *tile route 9*); outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 12 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.43% at 42.7 mW, cluster grid 1.14% at 359.0 mW | tile sign-off 13, cluster sign-off 10 | met |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (23,150 stock markers in 13 rules); cluster: none beyond stock in 450 of 2,250 windows (404,001 stock markers in 17 rules); LVS passes at both levels (traced without a device deck); other window draws passed on earlier databases, four at the tile and one at the cluster (record *DRC draws 1*), and were not run again | tile sign-off 13, cluster sign-off 10, DRC draws 1 | met in the windows run |
-| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 50,990 placed | tile sign-off 13 | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,629 placed | cluster sign-off 10 | within the size limit |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 13 (tile route 13) | met |
+| Coverage | 90% of lines and branches | tile 100% and 100%; cluster 99.8% and 99.8% | tile sign-off 14, cluster sign-off 11 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | tile 30 and 18; cluster 30 and 19 | tile sign-off 14, cluster sign-off 11 | met; survivors listed below |
+| SLVT share | at most 32% of cells | tile 28.7% of 50,990 cells, cluster 25.1% of 39,624 cells | `make check-vt` on tile route 13 and cluster route 13 | met |
+| Tile utilization | 56% of the free area | 49.3% routed (run *tile route 13*, as *tile route 12*; 48.7% on run *tile route 11*, 50.3% on run *tile route 9*); outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 13 | open |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.43% at 42.7 mW, cluster grid 1.14% at 359.0 mW | tile sign-off 14, cluster sign-off 11 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (23,150 stock markers in 13 rules); cluster: none beyond stock in 450 of 2,250 windows (404,116 stock markers in 17 rules); LVS passes at both levels (traced without a device deck); other window draws passed on earlier databases, four at the tile and one at the cluster (record *DRC draws 1*), and were not run again | tile sign-off 14, cluster sign-off 11, DRC draws 1 | met in the windows run |
+| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 50,990 placed | tile sign-off 14 | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,624 placed | cluster sign-off 11 | within the size limit |
 
 ## What is closed and what is open
 
@@ -121,24 +115,21 @@ with 21 cases; both Murphi models (`make model`, outside CI); the
 reference model and assembler; full RTL, frozen; the self-checking testbench
 with coverage above the bar; constraints by mode for both levels; both levels
 placed, routed and streamed to GDS, with the ECO stages in each level's chain;
-the tile's sign-off (run *tile sign-off 13*, SIGNOFF PASS); the cluster's
-full sign-off run (run *cluster sign-off 10*), every check passing but the
-one setup path below; flat timing at both corners (hold, tile-input hold and
-crossings met); the IR-drop sum; scan shift of all 18 chains and flat
-gate-level BIST on the final netlists; the hand-off views (`make handoff`);
-the project's own checks for SLVT share and four-state reset.
+the tile's sign-off (runs *tile sign-off 13* and *14*, SIGNOFF PASS); the
+cluster's sign-off (run *cluster sign-off 11*, SIGNOFF PASS); flat timing at
+both corners (setup, hold, tile-input hold and crossings met); the IR-drop
+sum; scan shift of all 18 chains, scan input isolation and flat gate-level
+BIST on the final netlists; the project's own checks for SLVT share and
+four-state reset. The hand-off views were last written from run *cluster
+route 12* (see below).
 
 Open:
 
-- the cluster's setup from `scan_in[7]` into tile 3's `scan_in[1]` in func
-  at SS (pending row `cluster:slack:setup/func/SS`): -7.7 ps at sign-off and
-  -26.2 ps in flat timing (run *cluster sign-off 10*, record *Cluster route
-  12*). The scan port stage met it by 3.6 ps on estimates and missed by
-  8.3 ps on its routed wires; the same stage with `BUFx16f` repeaters missed
-  by 46.4 ps. The chain's routes were not examined, and the path is timed
-  with the half-period budget that the functional mode gives the scan
-  ports. With the tile of run *tile route 11* (its view's clock latency 6 ps
-  lower) the same path met (run *cluster sign-off 9*).
+- the hand-off views (`make handoff`) were not written from run *cluster
+  route 13*: the try started the cluster's build again (record *Cluster route
+  13*) and was stopped, and its stamps now stand in front of that run's
+  final databases, so the next `make handoff` rebuilds the cluster first.
+  The last hand-off views were written from run *cluster route 12*.
 - the tile tree's port registers at a mean of 225.0 ps at SS with the
   farthest 19.6 ps from it, against a budget of about 200 ps within 20 ps
   (sign-off's own limit of 53.3 ps passes). Groups of at most 12 registers
@@ -151,6 +142,21 @@ Open:
   stacked banks.
 
 Known weaknesses:
+
+- The cluster's setup margin at sign-off is +0.97 ps (a switch path), and
+  flat timing's worst crossing setup is +2.7 ps (`cfg_clk` into `clk`, run
+  *cluster route 13*; +46.5 ps in run *cluster route 12*); neither was looked
+  into.
+- The functional mode's false setup paths from `scan_in` rest on the
+  project's structural proof; sign-off's crossing check takes the sixteen
+  ports into the tiles on the listed reason (scheme `other`) and prints them
+  as not verified. The scan port stage, made for those paths' setup, was
+  kept unchanged.
+- Every stage's stamp holds every SDC file, so an edit to the cluster's SDC
+  makes the tile's stages run again (they come out the same, at a cost of
+  minutes); in run *cluster route 13* that gave the tile's floorplan database
+  a later date than its final one, which the old choice of the abstract's
+  source by date then took.
 
 - The ECO script passes a fully routed database on unchanged only when
   setup and hold both meet its margins; with hold under the margin and
