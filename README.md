@@ -284,8 +284,9 @@ Known weaknesses:
   were then written from the clock-tree database. Runs named before run
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
-- CI took 1,008 s (13 steps passing) on a fresh clone of commit b24b794
-  with an empty HOME, under its 20-minute aim (905 s on commit f8a1c1a);
+- CI took 818 s (14 steps passing, with the scan isolation fixture test)
+  on a fresh clone of commit 1619a9e with an empty HOME, under its 20-minute
+  aim (1,008 s on commit b24b794, 905 s on commit f8a1c1a);
   earlier runs on this machine took 21 to 37 minutes, so the margin depends
   on the machine's load.
 - The tile's second ECO pass exists because `repair_timing` crashed (signal
