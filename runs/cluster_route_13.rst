@@ -117,5 +117,10 @@ IR-drop sum (``make check-ir-sum`` on runs *tile sign-off 14* and *cluster sign-
 BIST (``make check-gate-bist``): 64 banks pass in each of four runs (seeds 1 to 3 and all ones),
 GATE-BIST PASS.
 
-Not run on this run's databases: ``make handoff`` (stopped, above) and the tile's picture (the tile
-is that of run *tile route 12*, whose picture stands).
+Hand-off: after the sign-off, ``make build/cluster/4_cts.odb NUM_CORES=8`` ran the cluster's
+stages from the floorplan to the clock tree again on the restored tile views, to set their stamps
+right; the clock-tree database came out byte for byte the same as this run's, so no later stage
+ran. ``make handoff NUM_CORES=4`` then wrote only the cluster's abstract and copied the views; the
+final database, GDS, netlist and SPEF are unchanged (compared byte for byte with copies taken
+before). The tile's picture was not drawn again: the tile is that of run *tile route 12*, whose
+picture stands.

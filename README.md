@@ -120,16 +120,11 @@ cluster's sign-off (run *cluster sign-off 11*, SIGNOFF PASS); flat timing at
 both corners (setup, hold, tile-input hold and crossings met); the IR-drop
 sum; scan shift of all 18 chains, scan input isolation and flat gate-level
 BIST on the final netlists; the project's own checks for SLVT share and
-four-state reset. The hand-off views were last written from run *cluster
-route 12* (see below).
+four-state reset; the hand-off views (`make handoff`) from run *cluster
+route 13*.
 
 Open:
 
-- the hand-off views (`make handoff`) were not written from run *cluster
-  route 13*: the try started the cluster's build again (record *Cluster route
-  13*) and was stopped, and its stamps now stand in front of that run's
-  final databases, so the next `make handoff` rebuilds the cluster first.
-  The last hand-off views were written from run *cluster route 12*.
 - the tile tree's port registers at a mean of 225.0 ps at SS with the
   farthest 19.6 ps from it, against a budget of about 200 ps within 20 ps
   (sign-off's own limit of 53.3 ps passes). Groups of at most 12 registers
