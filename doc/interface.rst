@@ -199,7 +199,7 @@ Every mesh port is synchronous to ``clk``.
    * - ``mesh_out_flit``
      - out
      - 72
-     - not reset, holds the last flit sent
+     - not reset
      - flit to the neighbour, meaningful only while ``mesh_out_valid`` is
        high
    * - ``mesh_out_valid``
@@ -279,7 +279,7 @@ own ``rst_n``.
      - out
      - 72
      - ``clk``
-     - not reset, holds the last flit
+     - not reset
      - flit to the switch, meaningful only while ``tx_valid`` is high
    * - ``tx_valid``
      - out
@@ -524,6 +524,10 @@ latencies from an event in cycle n:
    * - ``rx_credit`` with the switch's count toward the tile at zero
      - earliest ``rx_valid`` that spends it
      - n + 2
+   * - ``rx_valid`` of a kind 3 flit, or of store-write data without a valid
+       pointer, with the input queue empty
+     - ``ctl_sw_drop``
+     - n + 2
    * - ``mesh_out_credit`` with the count toward the mesh at zero
      - earliest ``mesh_out_valid`` that spends it
      - n + 4
@@ -585,7 +589,8 @@ unaligned address reaches the word that contains it.
      - byte 0 written when ``axi_wstrb[0]`` is high
    * - write to ``MESH_CREDIT`` while ``MESH_CTRL.HOLD`` is 1
      - OKAY
-     - count loaded when ``axi_wstrb[0]`` is high, values above 8 taken as 8
+     - count loaded from bits [3:0] when ``axi_wstrb[0]`` is high, values
+       above 8 taken as 8
    * - write to ``MESH_CREDIT`` while ``MESH_CTRL.HOLD`` is 0
      - SLVERR
      - none
@@ -1042,7 +1047,9 @@ While ``rst_n`` is low:
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at the first
   ``cfg_clk`` edge at which ``rst_n`` is low. A handshake at that edge or
   earlier is answered as usual. If its access acts while ``rst_n`` is low, a
-  write changes nothing and a read returns the reset value of its register. A
+  write changes nothing, a read that acts in the first cycle in which
+  ``rst_n`` is low returns the value before the reset, and a later one returns
+  the reset value. A
   write address taken before the reset waits for its data until the reset
   ends.
 

@@ -98,8 +98,8 @@ The tile implements the RV32I base instructions with these changes:
 * ``ECALL`` and ``EBREAK`` halt the tile. Older instructions complete, and the
   ``halted`` status is set.
 * Load, store and jump addresses ignore their low bits: a word access uses
-  address bits [13:2], a halfword access bits [13:1], and a jump target bits
-  [13:2]. Address bits [31:14] are ignored, so the 16 KB store repeats through
+  address bits [13:2], a halfword access bits [13:1], and a jump or branch
+  target bits [13:2]. Address bits [31:14] are ignored, so the 16 KB store repeats through
   the address space.
 * The program counter has 14 bits and sequential fetch wraps at 0x4000. A
   link value or ``auipc`` result is the full 32-bit sum of the program counter
@@ -126,7 +126,8 @@ and the set and clear forms write unless their source is ``x0`` or 0.
      - 0xC00
      - read
      - clock cycles since the tile's run bit was set, read in the
-       instruction's EX cycle
+       instruction's EX cycle: 0 in the cycle after the first cycle in which
+       ``ctl_run`` is high at the tile's port
    * - ``mailbox``
      - 0x7C0
      - read and write
@@ -135,7 +136,8 @@ and the set and clear forms write unless their source is ``x0`` or 0.
      - 0x7C1
      - read and write
      - bits [7:0] are the header of every flit pushed through ``v31``:
-       destination port [7:4], kind [3:2], tag [1:0]; reset value 0
+       destination port [7:4], kind [3:2], tag [1:0]; bits [31:8] read as
+       0; reset value 0
 
 A CSR instruction never pairs, and the instruction after it issues no earlier
 than the next cycle. A push that issues after a write to ``chdest`` uses the
@@ -594,8 +596,7 @@ the middle of the spine.
   leaves it, dropped flits included.
 * While a tile is held in reset or is under test, flits for it are dropped and
   counted as they win their output, and their senders' credits are returned.
-  When the tile leaves reset or its test ends, both credit counters of its link
-  are full.
+  When the tile leaves reset, both credit counters of its link are full.
 * While ``MESH_CTRL.HOLD`` is set, the mesh output sends nothing.
 
 The mesh port registers sit at the north end of the channel between tiles 5
@@ -639,7 +640,7 @@ BIST
 ----
 
 Writing 1 to ``BIST_CTRL`` starts the sequencer. It tests the tiles one after
-another. For each tile it forces the tile's run input low, marks the tile under
+another, from tile 0 to tile 7. For each tile it forces the tile's run input low, marks the tile under
 test so the switch drops flits for it, waits until no flit is in the switch's
 output register or on the link toward the tile and until the tile's issued
 memory operations have finished, starts the tile's march-test controller,
