@@ -320,7 +320,8 @@ module int_pipe (
         .result    (alu_result)
     );
 
-    assign link = {18'd0, ex_pc + 12'd1, 2'd0};
+    // The link is the 14-bit program counter plus four, without wrapping at the top of the store
+    assign link = {17'd0, {1'b0, ex_pc} + 13'd1, 2'd0};
 
     always_comb begin
         if (ex_csr_cycle) begin

@@ -1034,11 +1034,12 @@
         set_run('0);
 
         // Halt as the younger of a decode pair and as the older of an issue pair, load words in their first
-        // ready cycle, far jumps and loops
+        // ready cycle, far jumps and loops, links from the last word of the store
         run_case("halt_pair");
         run_case("halt_older");
         run_case("vl_ready");
         run_case("far_jump");
+        run_case("link_top");
         reg_expect(REG_TILE_STATUS, 32'h0, 32'hFFFF, "TILE_STATUS halted and illegal bits with the run bits clear");
 
         // Run, halt, new code at the same addresses, run again
