@@ -55,14 +55,33 @@ signoff-checks: signoff-tile signoff-cluster
 	$(MAKE) check-scan CHECK_LEVEL=tile CHECK_DB=build/tile/6_final.odb
 	$(MAKE) check-scan CHECK_LEVEL=cluster CHECK_DB=build/cluster/6_final.odb
 	$(MAKE) check-flat-timing
+	$(MAKE) check-bank-timing
 	$(MAKE) check-ir-sum
 	$(MAKE) check-gate-bist
 	$(MAKE) check-scan-isolation
 
 # Hand-off views
+# Each mode's SDC is handed off stand-alone: its port file inlined and the port budgets' reference
+# pins, which the project's SDC measures with the sign-off tool's at_mean_arrival, written as values
+# (flow/scripts/handoff_sdc.tcl, on the routed cluster). The IR-drop report is that of make check-ir-sum.
+HANDOFF_SDCS = build/cluster/handoff/cluster_func.sdc build/cluster/handoff/cluster_shift.sdc
 HANDOFF_VIEWS = build/cluster/6_final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib \
   build/cluster/cluster_fast.lib build/cluster/6_final.v build/cluster/6_final.spef \
-  constraints/cluster_func.sdc constraints/cluster_ports.sdc build/tile/6_final.gds build/cluster/bump_map.csv
+  $(HANDOFF_SDCS) build/tile/6_final.gds build/cluster/bump_map.csv build/ir/ir_report.txt
+
+build/cluster/handoff/cluster_%.sdc: build/cluster/6_final.odb build/cluster/6_final.spef build/cluster/vars.tcl \
+  constraints/cluster_%.sdc constraints/cluster_ports.sdc flow/scripts/handoff_sdc.tcl flow/scripts/sdc_inline.tcl
+	mkdir -p $(@D)
+	FLOW_VARS=build/cluster/vars.tcl HANDOFF_DB=build/cluster/6_final.odb HANDOFF_SPEF=build/cluster/6_final.spef \
+	  HANDOFF_SDC=constraints/cluster_$*.sdc HANDOFF_OUT=$@.partial \
+	  $(OPENROAD) -exit -no_init -threads $(CORES) flow/scripts/handoff_sdc.tcl 2>&1 | tee $(@D)/cluster_$*.log
+	@test -s $@.partial
+	@! grep -q '^[[:space:]]*source[[:space:]]' $@.partial || { echo "handoff: $@ still sources a file" >&2; exit 1; }
+	mv $@.partial $@
+
+# The IR-drop report at 1.25 times peak power needs both sign-off runs (make signoff).
+build/ir/ir_report.txt:
+	$(MAKE) check-ir-sum
 
 # The cluster's GDS holds the tiles' already, and each file is renamed for its level.
 handoff: $(HANDOFF_VIEWS)
@@ -72,8 +91,9 @@ handoff: $(HANDOFF_VIEWS)
 	cp build/cluster/6_final.v build/handoff/cluster.v
 	cp build/cluster/6_final.spef build/handoff/cluster.spef
 	cp build/tile/6_final.gds build/handoff/tile.gds
+	cp build/ir/ir_report.txt build/handoff/ir_report.txt
 	cp build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_fast.lib \
-	  constraints/cluster_func.sdc constraints/cluster_ports.sdc build/cluster/bump_map.csv build/handoff/
+	  $(HANDOFF_SDCS) build/cluster/bump_map.csv build/handoff/
 
 # Floorplan and scan targets on the placed tile
 floorplan-check: build/tile/3_place.odb

@@ -48,6 +48,7 @@ flow_pid=$!
 step assembler-selftest python3 tools/tasm.py --selftest
 step model-selftest python3 model/tringa_model.py --selftest
 step cases-current bash tests/make_cases.sh --check
+step bank-derate-current bash -c 'python3 tools/bank_derate.py --sdc build/ci/bank_derate.sdc && cmp build/ci/bank_derate.sdc constraints/bank_derate.sdc'
 step ir-sum-selftest bash tests/ir_sum_test.sh
 step flat-timing-selftest bash tests/flat_timing_test.sh
 step scan-isolation-selftest bash tests/scan_isolation_test.sh

@@ -12,9 +12,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so its derate is doubled.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM banks have only a typical view: their delays and timing checks take corner factors
+# derived from the kit's own cells, with a doubled on-chip variation.
+source constraints/bank_derate.sdc
 
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -300,6 +300,12 @@ cover this. They read the designs and sign-off's results, and judge nothing that
      - ``tools/flat_timing.sh [slow] [fast]``
      - Typical corner, shift mode, signal integrity. The port budgets differ from the cluster's
        own run (see below).
+   * - ``check-bank-timing``
+     - The tile alone, each corner in a session of its own: worst setup and hold slack, and that
+       of the paths into and out of its eight SRAM banks.
+     - None. The slack is reported; the tile's sign-off run judges the same paths.
+     - ``FLAT_TOP=tile tools/flat_timing.sh [slow] [fast]``
+     - As for ``check-flat-timing``.
    * - ``check-ir-sum``
      - The tile's and the cluster's worst static drop on each rail, from their sign-off runs,
        added and scaled to 1.25 times peak power.
@@ -316,12 +322,14 @@ the detailed reports beside it. ``make check-flat-timing FLAT_CORNERS=slow`` run
 session reads these files in order:
 
 #. The corner's ASAP7 NLDM libraries of the LVT, RVT and SLVT cells (``SS`` for slow, ``FF`` for
-   fast), and ``fakeram_256x64.lib``. The kit has a single view of the bank, so both corners use
-   it.
+   fast), and ``fakeram_256x64.lib``. The kit has a single view of the bank, at the typical
+   corner, so both corners read it, with the derates below.
 #. The tile's netlist, then the cluster's, and ``link_design cluster``.
 #. The cluster's SPEF, then the tile's SPEF once for each copy with ``read_spef -path u_tileN``.
 #. ``constraints/cluster_func.sdc`` with ``::clock_tree_built`` set to 1, so that the port
-   budgets are measured from the propagated clock, and then ``set_propagated_clock``.
+   budgets are measured from the propagated clock, then ``constraints/bank_derate.sdc``, the banks'
+   corner derates (*Tringa physical flow*, section "SRAM corner factors"), which the cluster's own
+   constraints do not carry, and then ``set_propagated_clock``.
 #. All the SPEFs again, because the SDC's ``set_load`` on the outputs is timed wrongly until the
    parasitics are read after it.
 
@@ -347,6 +355,17 @@ The inputs are set by environment variables:
    * - ``FLAT_SDC``
      - ``constraints/cluster_func.sdc``
      - constraints
+   * - ``FLAT_BANK_SDC``
+     - ``constraints/bank_derate.sdc``
+     - the banks' derates, read after the constraints
+   * - ``FLAT_BANKS``
+     - 64
+     - the number of ``fakeram_256x64`` instances the design must hold
+   * - ``FLAT_TOP``
+     - ``cluster``
+     - ``tile`` times the tile alone: its netlist and SPEF, ``constraints/tile_func.sdc`` (which
+       sources the bank derates itself) and eight banks, and writes the worst slack and the
+       SRAM bank section only
    * - ``FLAT_BUILD``
      - ``build/flat``
      - output folder, one folder for each corner
@@ -372,6 +391,10 @@ The report holds these sections:
    * - Worst slack
      - worst and total negative setup and hold slack, the number of failing endpoints and the
        worst path. The 20 worst paths of each group are in ``setup.rpt`` and ``hold.rpt``.
+   * - SRAM banks
+     - the worst setup and hold slack of the paths into the banks (ending at their data, address
+       and control inputs) and out of them (through their outputs), the number of failing bank
+       pins and the worst path, which is in full in ``banks_into_banks_setup.rpt`` and the like
    * - Clock latency
      - for each tile copy's registers, each copy's banks, the cluster's own ``clk`` registers and
        the ``cfg_clk`` registers: the number of clock pins, the smallest early and the largest late
@@ -404,6 +427,7 @@ The session fails, with a ``FLAT-TIMING FAIL`` line and exit code 1, in these ca
 * Reading a netlist, a SPEF or the SDC, or linking, gives an error or a warning. A SPEF of a
   netlist with a cell left out names pins that do not exist.
 * A tile copy is not linked to the tile's netlist, or the cluster holds a ninth copy.
+* The design holds another number of banks than ``FLAT_BANKS``.
 * A driver with at least one load has no parasitics, or only some, after all the SPEFs are read.
   Drivers of nets with no load are counted in the report and are not failed.
 * A figure is not a finite number, or a section finds no path.
@@ -416,10 +440,11 @@ the last line say so in capitals (``DONE WITHOUT PARASITICS``). Use it only to t
 netlists that have no parasitics yet, never as a result.
 
 ``tests/flat_timing_test.sh`` runs the script on a cluster of two small tiles with SPEFs written
-for the test (``tests/flat_timing/``) and checks eight cases: the complete inputs and the run without
-parasitics finish, and a missing SPEF, a tile netlist with a cell left out, a tile netlist without
-the ``tile`` module, a cluster SPEF without an inner net, one without an input port's net and the
-corner ``typical`` each fail with the expected message.
+for the test (``tests/flat_timing/``), each with one bank, and checks nine cases: the complete
+inputs and the run without parasitics finish, and a missing SPEF, a tile netlist with a cell left
+out, a tile netlist without the ``tile`` module, a cluster SPEF without an inner net, one without an
+input port's net, a bank count other than the design's and the corner ``typical`` each fail with the
+expected message.
 
 Flat timing results so far
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

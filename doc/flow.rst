@@ -173,6 +173,86 @@ the usual 32 ps and 8 ps plus the chip's 20 ps of skew between the two clock por
 rounded down by 10 fs (1,066.66 ps and 2,133.32 ps) so that ``cfg_clk`` is exactly two ``clk``
 periods.
 
+SRAM corner factors
+-------------------
+
+The kit's ``fakeram_256x64`` has one Liberty view, at the typical corner (0.7 V, 25 C): 218 ps from
+``clk`` to ``rd_out`` and 50 ps of setup and hold on ``addr_in``, ``we_in``, ``ce_in`` and
+``wd_in``. Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one (FF),
+so the bank's delays and checks are taken to those corners by factors derived from the kit's own
+cells. ``tools/bank_derate.py`` reads the kit's RVT Liberty (the INVBUF, SIMPLE, AO, OA and SEQ
+libraries) at TT, SS and FF and divides every table entry at SS and at FF by the same entry at TT,
+over the part of each table where the design's cells work: input (or constrained and related pin)
+transitions up to 80 ps, loads up to 23.04 fF and typical values of 5 ps or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Entries
+     - 1st percentile
+     - Median
+     - 99th percentile
+   * - delay, SS/TT
+     - 310,548
+     - 1.281
+     - 1.467
+     - 1.623
+   * - delay, FF/TT
+     - 310,548
+     - 0.660
+     - 0.729
+     - 0.797
+   * - setup, SS/TT
+     - 5,546
+     - 0.935
+     - 1.437
+     - 2.044
+   * - hold, SS/TT
+     - 1,476
+     - 0.783
+     - 1.347
+     - 2.133
+   * - hold, FF/TT
+     - 1,476
+     - 0.334
+     - 0.759
+     - 1.302
+
+A bank's read or write is a chain of many stages, so it takes the median ratio of a stage, times the
+doubled on-chip variation (10%) of an instance with a typical view only; a delay derate is at least
+the 99th (slow) or 1st (fast) percentile of single stages. The timer holds one set of derates for
+both corners, so late delays take the slow factor and early delays the fast one, setup checks the
+slow setup factor, and hold checks the larger of the two corners' hold factors, and never less than
+typical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derate on ``fakeram_256x64``
+     - Value
+     - Bank figure
+   * - late cell delay: max(1.47 x 1.10, 1.623)
+     - 1.623
+     - ``clk`` to ``rd_out`` 354 ps
+   * - early cell delay: min(0.73 x 0.90, 0.660)
+     - 0.657
+     - ``clk`` to ``rd_out`` 143 ps
+   * - late cell check (setup): 1.44 x 1.10
+     - 1.584
+     - setup 79 ps
+   * - early cell check (hold): max(1.35, 0.76, 1) x 1.10
+     - 1.485
+     - hold 74 ps
+
+``tools/bank_derate.py --sdc constraints/bank_derate.sdc`` writes them. The tile's port file sources
+that file, so the flow, the tile's sign-off and its timing views use them; flat timing reads it
+after the cluster's constraints, and ``make check-bank-timing`` reports the slack into and out of
+the tile's banks at each corner. The late derate applies at the fast corner and the early one at
+the slow corner too, which is pessimistic there. Every setup and hold figure of a path into or out
+of a bank rests on this derivation and not on a view of the bank at that corner, so it is an
+estimate.
+
 Tile floorplan
 --------------
 

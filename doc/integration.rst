@@ -72,8 +72,36 @@ inside each tile and 1.8% in the cluster grid at the measured peak power.
 Views
 -----
 
-The hand-off is the cluster's GDS, LEF, Liberty timing models for the slow and
-fast corners, netlist, SPEF and SDC, the tile's GDS, the bump and grid
-description and the IR-drop report at 1.25 times peak power. ``make handoff``
-collects them under ``build/handoff``. The cluster is not routed yet, so that
-target stops at the first missing view.
+``make handoff`` collects the hand-off under ``build/handoff``, each file named
+for its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``cluster.gds``
+     - the cluster's layout, with the tiles' layout in it
+   * - ``tile.gds``
+     - the tile's layout
+   * - ``cluster.lef``
+     - the cluster's abstract
+   * - ``cluster_slow.lib``, ``cluster_fast.lib``
+     - the cluster's timing models at the slow and fast corners, each
+       written in a session with that corner alone
+   * - ``cluster.v``, ``cluster.spef``
+     - the cluster's netlist and extracted parasitics
+   * - ``cluster_func.sdc``, ``cluster_shift.sdc``
+     - constraints of the functional and scan shift modes, each stand-alone:
+       the port file is inlined and the port budgets' reference pins, which
+       the project's constraints measure in the timer, are written as values
+   * - ``bump_map.csv``
+     - the bump and grid description: the VDD and VSS bumps on their 50 um
+       pitch, the feed points of the IR-drop analysis
+   * - ``ir_report.txt``
+     - the IR-drop report at 1.25 times peak power, the tile's and the
+       cluster grid's drop summed on each rail
+
+The timing models and the tile's figures rest on a typical-only view of the
+SRAM banks, taken to the slow and fast corners by derived factors (*Tringa
+physical flow*, section "SRAM corner factors"), so their timing is an estimate.

@@ -58,7 +58,7 @@ STAGE_STAMPS = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_chain.tcl $(wildcar
 TILE_SOURCES = $(if $(wildcard designs/tile.json),designs/tile.json $(shell python3 $(FLOW_SCRIPTS)/design_files.py designs/tile.json),$(wildcard rtl/*.sv))
 
 build/tile/stamp/synth: FORCE
-	$(call content_stamp,$(TILE_SOURCES) flow/tile/config.mk constraints/tile_func.sdc constraints/tile_ports.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
+	$(call content_stamp,$(TILE_SOURCES) flow/tile/config.mk constraints/tile_func.sdc constraints/tile_ports.sdc constraints/bank_derate.sdc,$(FLOW_DONT_USE) $(SYNTH_OVERRIDES))
 
 build/tile/1_synth.v: build/tile/stamp/synth
 	$(call synth_recipe,tile)
@@ -261,7 +261,7 @@ TILE_ABSTRACT_VIEWS = build/tile/tile.lef build/tile/tile_slow.lib build/tile/ti
 
 build/tile_abstract/stamp: FORCE
 	@test -n "$(TILE_ABSTRACT_SOURCE)" -a -f build/tile/vars.tcl || { echo "tile-abstract: no tile database, run make tile-floorplan first" >&2; exit 1; }
-	$(call content_stamp,$(TILE_ABSTRACT_SOURCE) build/tile/vars.tcl $(FLOW_SCRIPTS)/abstract.tcl constraints/tile_func.sdc constraints/tile_ports.sdc,$(TILE_ABSTRACT_SOURCE))
+	$(call content_stamp,$(TILE_ABSTRACT_SOURCE) build/tile/vars.tcl $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/sdc_inline.tcl constraints/tile_func.sdc constraints/tile_ports.sdc constraints/bank_derate.sdc,$(TILE_ABSTRACT_SOURCE))
 
 $(TILE_ABSTRACT_VIEWS) &: build/tile_abstract/stamp
 	@echo "== tile abstract from $(TILE_ABSTRACT_SOURCE)"
@@ -381,7 +381,7 @@ cluster-check: build/cluster/3_place.odb
 CLUSTER_ABSTRACT_VIEWS = build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_fast.lib
 
 build/cluster_abstract/stamp: build/cluster/6_final.odb build/cluster/6_final.spef FORCE
-	$(call content_stamp,build/cluster/6_final.odb build/cluster/6_final.spef build/cluster/vars.tcl $(FLOW_SCRIPTS)/abstract.tcl constraints/cluster_func.sdc constraints/cluster_ports.sdc,)
+	$(call content_stamp,build/cluster/6_final.odb build/cluster/6_final.spef build/cluster/vars.tcl $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/sdc_inline.tcl constraints/cluster_func.sdc constraints/cluster_ports.sdc,)
 
 $(CLUSTER_ABSTRACT_VIEWS) &: build/cluster_abstract/stamp
 	@echo "== cluster abstract"

@@ -30,6 +30,10 @@ reason = "scan flops are swapped in and chains stitched after placement"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# Each SRAM bank counts 3.0 mW at full rate (Tringa compute cluster specification, Power grid). Its
+# Liberty view gives 2.651 mW, since the bank is clocked every cycle: 1.345 pJ on each clock edge, both
+# edges, at 937.5 MHz (2.522 mW), and 0.129 mW of leakage. The rest is added to each bank here.
+macro_mw.fakeram_256x64 = 0.349
 
 # Port budgets derived from the cluster's paths (see the physical flow guide)
 [[timing.port]]

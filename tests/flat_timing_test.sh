@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 CASES=tests/flat_timing
 OUT=build/flat/test
 mkdir -p "$OUT"
-export FLAT_TILES=2 FLAT_SDC=$CASES/cluster.sdc
+# Each small tile holds one SRAM bank.
+export FLAT_TILES=2 FLAT_SDC=$CASES/cluster.sdc FLAT_BANKS=2
 export FLAT_TILE_NETLIST=$CASES/tile.v FLAT_CLUSTER_NETLIST=$CASES/cluster.v
 export FLAT_TILE_SPEF=$CASES/tile.spef FLAT_CLUSTER_SPEF=$CASES/cluster.spef
 failures=0
@@ -44,7 +45,7 @@ PY
 
 # Complete inputs, with and without parasitics
 expect complete DONE "^FLAT-TIMING DONE: slow"
-grep -A12 "^Worst slack" "$OUT/complete/slow/report.txt" | sed 's/^/  /'
+grep -A12 "^Worst slack\|^SRAM banks" "$OUT/complete/slow/report.txt" | sed 's/^/  /'
 expect no_spef DONE "WITHOUT PARASITICS" FLAT_NO_SPEF=1
 
 # Broken inputs
@@ -52,6 +53,7 @@ expect missing_spef FAIL "missing input .*absent.spef" FLAT_TILE_SPEF=$OUT/absen
 expect tile_cell_left_out FAIL "tile.spef for u_tile0 gave" FLAT_TILE_NETLIST=$OUT/tile_without_cell.v
 expect tile_not_linked FAIL "linking cluster gave" FLAT_TILE_NETLIST=$OUT/tile_empty.v
 expect unannotated_net FAIL "1 loaded drivers lack parasitics (first cfg_reg/QN)" FLAT_CLUSTER_SPEF=$OUT/cluster_without_net.spef
+expect banks_miscounted FAIL "found 2 fakeram_256x64 instances, expected 16" FLAT_BANKS=16
 expect unannotated_port FAIL "1 loaded drivers lack parasitics (first din)" FLAT_CLUSTER_SPEF=$OUT/cluster_without_port_net.spef
 
 # A corner the kit's sign-off has no libraries for here

@@ -32,11 +32,15 @@ FLAT_CORNERS ?= slow fast
 IR_TILE_RUN ?= build/signoff/tile
 IR_CLUSTER_RUN ?= build/signoff/cluster
 
-.PHONY: check-flat-timing check-ir-sum
+.PHONY: check-flat-timing check-bank-timing check-ir-sum
 
 # Flat timing of the cluster with every tile copy, one sta session per corner
 check-flat-timing:
 	bash tools/flat_timing.sh $(FLAT_CORNERS)
+
+# The tile alone, with the slack into and out of its SRAM banks at each corner
+check-bank-timing:
+	FLAT_TOP=tile FLAT_BUILD=build/banks bash tools/flat_timing.sh $(FLAT_CORNERS)
 
 # Static IR drop of the tile and the cluster grid together
 check-ir-sum:

@@ -1,4 +1,6 @@
 # Flat timing of the cluster and its tiles
+# With FLAT_TOP=tile, the tile alone: its netlist, SPEF and functional constraints, with the
+# worst slack and the slack into and out of the SRAM banks.
 
 proc finish {ok message} {
   global report out
@@ -76,6 +78,10 @@ switch -- $corner {
   fast { set letters FF; set kit_corner FF }
   default { finish 0 "FLAT_CORNER is '$corner', not slow or fast" }
 }
+set top [setting FLAT_TOP cluster]
+if {$top ni {cluster tile}} {
+  finish 0 "FLAT_TOP is '$top', not cluster or tile"
+}
 set out [setting FLAT_OUT build/flat/$corner]
 file mkdir $out
 set no_spef [expr {[setting FLAT_NO_SPEF 0] eq "1"}]
@@ -94,27 +100,38 @@ foreach level {tile cluster} {
   set netlist($level) [setting FLAT_[string toupper $level]_NETLIST $netlist($level)]
   set spef($level) [setting FLAT_[string toupper $level]_SPEF $spef($level)]
 }
-set sdc [setting FLAT_SDC constraints/cluster_func.sdc]
-set tiles [setting FLAT_TILES 8]
+set levels [expr {$top eq "tile" ? {tile} : {tile cluster}}]
+set sdc [setting FLAT_SDC constraints/${top}_func.sdc]
+set tiles [expr {$top eq "tile" ? 1 : [setting FLAT_TILES 8]}]
 set bank_cell [setting FLAT_BANK_CELL fakeram_256x64]
+# The SRAM banks' corner derates: the tile's constraints source them, the cluster's carry none.
+set bank_sdc [setting FLAT_BANK_SDC [expr {$top eq "tile" ? "" : "constraints/bank_derate.sdc"}]]
+set banks_expected [setting FLAT_BANKS [expr {8 * $tiles}]]
 
-say "Flat timing of cluster with $tiles tile copies, $corner corner ($letters libraries)"
-say ""
-say [format "%-16s %s" "tile netlist" $netlist(tile)]
-say [format "%-16s %s" "cluster netlist" $netlist(cluster)]
-if {$no_spef} {
-  say [format "%-16s %s" "tile SPEF" "not read"]
-  say [format "%-16s %s" "cluster SPEF" "not read"]
+if {$top eq "tile"} {
+  say "Timing of the tile alone, $corner corner ($letters libraries)"
 } else {
-  say [format "%-16s %s" "tile SPEF" $spef(tile)]
-  say [format "%-16s %s" "cluster SPEF" $spef(cluster)]
+  say "Flat timing of cluster with $tiles tile copies, $corner corner ($letters libraries)"
 }
-say [format "%-16s %s" "constraints" $sdc]
+say ""
+foreach level $levels {
+  say [format "%-16s %s" "$level netlist" $netlist($level)]
+}
+foreach level $levels {
+  say [format "%-16s %s" "$level SPEF" [expr {$no_spef ? "not read" : $spef($level)}]]
+}
+say [format "%-16s %s" "constraints" [string trim "$sdc $bank_sdc"]]
 
 # Check the inputs exist
-set wanted [list $netlist(tile) $netlist(cluster) $sdc]
-if {!$no_spef} {
-  lappend wanted $spef(tile) $spef(cluster)
+set wanted [list $sdc]
+foreach level $levels {
+  lappend wanted $netlist($level)
+  if {!$no_spef} {
+    lappend wanted $spef($level)
+  }
+}
+if {$bank_sdc ne ""} {
+  lappend wanted $bank_sdc
 }
 foreach path $wanted {
   if {![file isfile $path]} {
@@ -154,28 +171,38 @@ foreach lib $libs {
 }
 
 # Netlists
-step "reading the netlists and linking cluster"
-quiet "reading $netlist(tile)" read_verilog $netlist(tile)
-quiet "reading $netlist(cluster)" read_verilog $netlist(cluster)
-quiet "linking cluster" link_design cluster
+step "reading the netlists and linking $top"
+foreach level $levels {
+  quiet "reading $netlist($level)" read_verilog $netlist($level)
+}
+quiet "linking $top" link_design $top
 
 # Check every tile copy is linked to the tile's netlist
-for {set index 0} {$index < $tiles} {incr index} {
+for {set index 0} {$top eq "cluster" && $index < $tiles} {incr index} {
   set instance [get_cells -quiet u_tile$index]
   if {$instance eq "" || ![get_property $instance is_hierarchical]} {
     finish 0 "u_tile$index is not linked to the tile netlist"
   }
 }
-if {[get_cells -quiet u_tile$tiles] ne ""} {
+if {$top eq "cluster" && [get_cells -quiet u_tile$tiles] ne ""} {
   finish 0 "the cluster holds more than $tiles tile copies"
 }
 set cell_count [llength [get_cells -hierarchical *]]
-say [format "%-16s %d instances, %d tile copies" "linked" $cell_count $tiles]
+if {$top eq "cluster"} {
+  say [format "%-16s %d instances, %d tile copies" "linked" $cell_count $tiles]
+} else {
+  say [format "%-16s %d instances" "linked" $cell_count]
+}
 
 # Parasitics
 # The cluster's SPEF holds the nets up to the tile pins, and each copy takes the tile's SPEF under its own path.
 proc read_parasitics {} {
-  global spef tiles
+  global spef tiles top
+  if {$top eq "tile"} {
+    step "reading $spef(tile)"
+    quiet "reading $spef(tile)" read_spef $spef(tile)
+    return
+  }
   step "reading $spef(cluster)"
   quiet "reading $spef(cluster)" read_spef $spef(cluster)
   for {set index 0} {$index < $tiles} {incr index} {
@@ -196,8 +223,11 @@ if {$no_spef} {
 step "reading $sdc"
 set ::clock_tree_built 1
 quiet "reading $sdc" read_sdc $sdc
+if {$bank_sdc ne ""} {
+  quiet "reading $bank_sdc" read_sdc $bank_sdc
+}
 set_propagated_clock [all_clocks]
-foreach name {clk cfg_clk} {
+foreach name [expr {$top eq "tile" ? {clk} : {clk cfg_clk}}] {
   if {[get_clocks -quiet $name] eq ""} {
     finish 0 "$sdc defines no clock $name"
   }
@@ -274,6 +304,58 @@ foreach {check side} {setup max hold min} {
   say [format "  %-6s %10.2f %12.2f %9d  %s" $check $worst $total $failing $ends]
   set summary($check) [format "worst %s %.2f ps" $check $worst]
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 2 > $out/$check.rpt
+}
+
+# SRAM banks
+# Paths into the banks end at their data, address and control inputs; paths out of them pass
+# their outputs. Each check's worst path is written in full.
+step "SRAM banks"
+set banks [get_cells -hierarchical -quiet -filter "ref_name == $bank_cell"]
+say ""
+if {[llength $banks] != $banks_expected} {
+  finish 0 "found [llength $banks] $bank_cell instances, expected $banks_expected"
+}
+if {!$banks_expected} {
+  say "SRAM banks: none in this design"
+} else {
+  set bank_inputs {}
+  set bank_outputs {}
+  foreach bank $banks {
+    foreach pin [get_pins -of_objects $bank] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        lappend bank_outputs $pin
+      } elseif {$direction eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+        lappend bank_inputs $pin
+      }
+    }
+  }
+  say "SRAM banks: [llength $banks] $bank_cell, [llength $bank_inputs] inputs and [llength $bank_outputs] outputs, worst slack (ps)"
+  say [format "  %-14s %-6s %10s %9s  %s" paths check worst failing "worst path"]
+  foreach {label option pins} [list "into banks" -to $bank_inputs "out of banks" -through $bank_outputs] {
+    foreach {check side} {setup max hold min} {
+      set failing 0
+      foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "INF" && abs($slack) < 1e20 && $slack < 0} {
+          incr failing
+        }
+      }
+      set path [lindex [find_timing_paths $option $pins -path_delay $side -sort_by_slack \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$path eq ""} {
+        finish 0 "no $check path $label"
+      }
+      set worst [figure [get_property $path slack] "worst $check slack $label"]
+      set ends "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+      say [format "  %-14s %-6s %10.2f %9d  %s" $label $check $worst $failing $ends]
+      set name [string map {" " _} $label]
+      report_checks $option $pins -path_delay $side -fields {slew cap} -digits 2 > $out/banks_${name}_$check.rpt
+    }
+  }
+}
+if {$top eq "tile"} {
+  finish 1 "tile, $corner corner, $summary(setup), $summary(hold), report in $out"
 }
 
 # Clock latency by register group

@@ -21,23 +21,11 @@ foreach lib $corner_libs {
 # Copy the SDC without its driving cells
 # write_timing_model counts a port's driving cell into every arc, so the view would be about 25 ps
 # optimistic at the top. The copy inlines the sourced port file, which carries the set_driving_cell.
-proc inline_sdc {path} {
-  set text ""
-  set handle [open $path]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> sourced]} {
-      append text [inline_sdc $sourced]
-    } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
-      append text "$line\n"
-    }
-  }
-  close $handle
-  return $text
-}
+source [file join [file dirname [info script]] sdc_inline.tcl]
 set sdc_copy $::env(ABSTRACT_SDC)
 file mkdir [file dirname $sdc_copy]
 set handle [open $sdc_copy w]
-puts -nonewline $handle [inline_sdc $::env(SDC_FILE)]
+puts -nonewline $handle [inline_sdc $::env(SDC_FILE) {^\s*set_driving_cell\s}]
 close $handle
 read_sdc $sdc_copy
 

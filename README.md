@@ -32,6 +32,15 @@ section "Port budgets"). Run *cluster sign-off 10* had failed only on such a pat
 (`scan_in[7]` into tile 3, -7.7 ps). Hold from those ports is still timed,
 and the shift mode times them in full.
 
+**Not yet laid out:** since these runs the RTL (the link value of `JAL` and
+`JALR` at the top of the store), the constraints (corner derates of the SRAM
+banks, *Tringa physical flow*, section "SRAM corner factors"), the bank power
+in sign-off (3.0 mW a bank) and the hand-off (stand-alone SDCs of both modes,
+the IR report) have changed. The figures below are of commit 83b42a7 and do
+not hold for the current commit until both levels are laid out and signed off
+again. Their setup and hold figures rest on the banks' typical view with a
+10% derate and are estimates.
+
 The tile (outline 113.4 x 185.22 um), run *tile route 13*, came out the same
 as run *tile route 12* at every stage compared, and run *tile sign-off 14*
 passes sign-off's `record` check against run *tile sign-off 13*: setup
