@@ -821,6 +821,46 @@ tiles.
      - 0 router markers; no deck class beyond stock
      - 174,322
      - *Cluster route 13*, section *Sign-off, and a rebuild that a hand-off started*
+   * - tile route 14
+     - 1ec6cc8
+     - final, after both ECO passes and the threshold stage
+     - +6.01
+     - 0
+     - +9.99
+     - 0
+     - 0 router markers
+     - n/a
+     - *Cluster route 14: link value, SRAM bank corner derates, bank power*
+   * - tile sign-off 15
+     - 1ec6cc8 (tile of tile route 14)
+     - full sign-off run: SIGNOFF FAIL on ``record`` only (power 45.602 mW against 42.666 mW)
+     - +5.9
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - n/a
+     - *Cluster route 14*
+   * - tile sign-off 16
+     - 1ec6cc8 (tile of tile route 14), after ``--record --only power``
+     - full sign-off run: **SIGNOFF PASS**
+     - +5.9
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - n/a
+     - *Cluster route 14*
+   * - cluster route 14
+     - 1ec6cc8 (tile of tile route 14)
+     - final, after the ECO pass and the scan port stage; not signed off
+     - +1.84
+     - 0
+     - +10.01
+     - n/a
+     - 0 router markers
+     - n/a
+     - *Cluster route 14*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -40,7 +40,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.009938
 tile,period_ns,1.06666
-tile,power_mw,42.6664
+tile,power_mw,45.6019
 tile,setup_slack_ns,0.001588
 tile,synth_cells,47877
 tile,timed_endpoints,28860

@@ -18,28 +18,38 @@ both sides), drawn from its GDS by `make tile-image`. Later cluster runs
 placed the tiles and the spine in the same places; their own placements were
 not drawn.
 
-**Status: both levels are signed off. The tile: run *tile sign-off 14*
-(SIGNOFF PASS, 29 checks) on run *tile route 13*; the cluster: run *cluster
-sign-off 11* (SIGNOFF PASS, 29 checks) on run *cluster route 13*; both
-built from an empty `build/` at commit 83b42a7 with the sign-off
-configuration of commit 8c20765 (record *Cluster route 13*).** The one
-change from the runs before (commit be9f0b3) is a timing exception in the
-cluster's functional mode: the setup check from every `scan_in` port is
-declared false, because `scan_en` is held at 0 in that mode, and
-`make check-scan-isolation` proves on the final netlists of both levels that
-no `scan_in` value then reaches a register (*Tringa physical flow*,
-section "Port budgets"). Run *cluster sign-off 10* had failed only on such a path
-(`scan_in[7]` into tile 3, -7.7 ps). Hold from those ports is still timed,
-and the shift mode times them in full.
+**Status, commit 1ec6cc8 (record *Cluster route 14*): the tile is signed
+off, the cluster is laid out and its sign-off is not yet run.** Since the
+runs below, the RTL (the link value of `JAL` and `JALR` at 0x3FFC is now
+0x4000), the constraints (corner derates of the SRAM banks, *Tringa physical
+flow*, section "SRAM corner factors"), the bank power in sign-off (3.0 mW a
+bank) and the hand-off (stand-alone SDCs of both modes, the IR report)
+changed, and both levels were laid out again from an empty `build/`:
 
-**Not yet laid out:** since these runs the RTL (the link value of `JAL` and
-`JALR` at the top of the store), the constraints (corner derates of the SRAM
-banks, *Tringa physical flow*, section "SRAM corner factors"), the bank power
-in sign-off (3.0 mW a bank) and the hand-off (stand-alone SDCs of both modes,
-the IR report) have changed. The figures below are of commit 83b42a7 and do
-not hold for the current commit until both levels are laid out and signed off
-again. Their setup and hold figures rest on the banks' typical view with a
-10% derate and are estimates.
+- Tile, run *tile route 14*: no overflow, no router marker (506,543 um of
+  wire); run *tile sign-off 16*: **SIGNOFF PASS**, 29 checks, setup
+  +5.94 ps at SS, hold +9.99 ps at FF (estimates: they rest on the banks'
+  typical view with derived corner factors), IR drop 0.48% at 45.6 mW,
+  clock-pin slew 48.6 ps at TT, DRC no class beyond stock in 46 of 228
+  windows (23,238 stock markers); SLVT 28.5% of 51,014 cells; utilization
+  49.3% (open, pending row `tile_utilization`). Run *tile sign-off 15*, the
+  same run before the power figure was recorded again, failed only
+  `record` (45.602 mW against 42.666 mW, the bank power added).
+- Slack into and out of the tile's banks (`make check-bank-timing`, run
+  *tile route 14*), all estimates: at SS setup into the banks +40.35 ps and
+  out of them +321.74 ps; at FF hold into the banks +10.37 ps and out of them
+  +134.56 ps; no bank pin fails.
+- Cluster, run *cluster route 14*, on the new tile's views: routed with no
+  router marker; after the scan port stage setup +1.84 ps and hold +10.01 ps
+  on its own extraction. Its sign-off, flat timing, the IR-drop sum, gate
+  BIST, scan checks and the hand-off are **not run on it yet**, so the
+  cluster's figures below are those of commit 83b42a7 and do not hold for
+  this commit.
+
+Figures below this paragraph, unless named above, are of commit 83b42a7
+(runs *tile route 13*, *tile sign-off 14*, *cluster route 13*, *cluster
+sign-off 11*); their setup and hold figures rest on the banks' typical view
+with a 10% derate only, and are estimates.
 
 The tile (outline 113.4 x 185.22 um), run *tile route 13*, came out the same
 as run *tile route 12* at every stage compared, and run *tile sign-off 14*
@@ -95,8 +105,8 @@ scan isolation and flat gate-level BIST on those final databases (record
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster +0.97 ps (input 7's FIFO head into output 2's `out_flit[62]` in the switch), shift +4.47 ns; flat +0.97 ps on the same path; setup from `scan_in` false in func (proof: `make check-scan-isolation`) | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
-| Hold, FF, 8 ps | met | tile +9.9 ps; cluster +10.0 ps; flat +9.93 ps, tile inputs +28.8 ps at worst; `clk`/`cfg_clk` crossings met, hold +14.1 ps and setup +2.7 ps at worst | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | estimates (banks typical-only); now tile +5.94 ps (tile sign-off 16); before: tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster +0.97 ps (input 7's FIFO head into output 2's `out_flit[62]` in the switch), shift +4.47 ns; flat +0.97 ps on the same path; setup from `scan_in` false in func (proof: `make check-scan-isolation`) | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
+| Hold, FF, 8 ps | met | estimates (banks typical-only); now tile +9.99 ps (tile sign-off 16); before: tile +9.9 ps; cluster +10.0 ps; flat +9.93 ps, tile inputs +28.8 ps at worst; `clk`/`cfg_clk` crossings met, hold +14.1 ps and setup +2.7 ps at worst | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
 | Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.3085 ns against 0.32 ns); cluster: none (worst 304.0 ps) | tile sign-off 14, cluster sign-off 11 | met |
 | Tile clock tree | about 200 ps at SS, registers within 20 ps; clock-pin edges at most 60 ps | port registers at a mean of 225.0 ps at SS, the farthest 19.6 ps from it; clock-pin edges at most 36.1 ps at TT (sign-off's clocks check passes) | tile sign-off 13 | mean 5 ps over the band's top (open) |
 | Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 14.0 ps of their mean (454.2 ps for `clk`) and 3.2 ps (469.6 ps for `cfg_clk`) at SS at sign-off; clock-pin edges at most 28.9 ps at TT (sign-off's clocks check passes); flat at SS: tiles' registers at means of 435.9 to 445.7 ps, the cluster's `clk` registers 454.2 ps, `cfg_clk` registers 469.6 ps | cluster sign-off 11, flat timing on cluster route 13 | met |
@@ -134,6 +144,10 @@ route 13*.
 
 Open:
 
+- the cluster of commit 1ec6cc8 (run *cluster route 14*) is routed but not
+  signed off; its flat timing (with the bank derates), IR-drop sum with the
+  3.0 mW banks, gate-level BIST, scan checks and hand-off (`make handoff`,
+  whose stand-alone SDC script has not run yet) are not run on it.
 - the tile tree's port registers at a mean of 225.0 ps at SS with the
   farthest 19.6 ps from it, against a budget of about 200 ps within 20 ps
   (sign-off's own limit of 53.3 ps passes). Groups of at most 12 registers
