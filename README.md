@@ -302,6 +302,9 @@ Known weaknesses:
   were then written from the clock-tree database. Runs named before run
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
+- CI has not run on commit 1ec6cc8 or later, which add the step
+  `bank-derate-current` and change the flat timing fixture test (both run
+  here by hand and passing).
 - CI took 818 s (14 steps passing, with the scan isolation fixture test)
   on a fresh clone of commit 1619a9e with an empty HOME, under its 20-minute
   aim (1,008 s on commit b24b794, 905 s on commit f8a1c1a);
