@@ -81,3 +81,10 @@ On the new tile's views: clock tree repaired to hold +9.31 ps; global route with
 scan port stage, setup +1.84 ps and hold +10.01 ps on its own extraction. Its sign-off run, flat
 timing, the IR-drop sum, gate-level BIST, the scan checks and ``make handoff`` had not run on it
 when this record was written.
+
+Run *cluster sign-off 12* (``signoff run signoff/cluster.toml -j 14``), read before it ended: lock,
+size, structure, design, equiv, bench, coverage, rtl, placement, gatesim, crossings, mutants, grid,
+lvs, macros, parasitics, slack (30 of 30), corners passed; **electrical failed**: 6 pins over the
+0.32 ns slew limit at SS in func and shift, the worst
+``u_switch/g_input[7].g_tile.u_fifo/g_entry[1].stored[24]$_DFF_P_/D`` at 0.3206 ns. Power, IR and
+DRC had not ended when this record was written.

@@ -145,7 +145,13 @@ route 13*.
 Open:
 
 - the cluster of commit 1ec6cc8 (run *cluster route 14*) is routed but not
-  signed off; its flat timing (with the bank derates), IR-drop sum with the
+  signed off. Run *cluster sign-off 12* (`signoff run signoff/cluster.toml
+  -j 14`) had, when this was written, passed slack (all 30 items), lvs,
+  crossings, mutants, coverage, gatesim and corners, and **failed
+  electrical**: 6 pins over the 320 ps slew limit at SS in both modes, the
+  worst 320.6 ps at `u_switch/g_input[7].g_tile.u_fifo/g_entry[1].stored[24]`;
+  its power, IR and DRC checks had not ended. That net needs a repair (an
+  ECO on the routed database) that was not made; its flat timing (with the bank derates), IR-drop sum with the
   3.0 mW banks, gate-level BIST, scan checks and hand-off (`make handoff`,
   whose stand-alone SDC script has not run yet) are not run on it.
 - the tile tree's port registers at a mean of 225.0 ps at SS with the
