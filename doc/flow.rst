@@ -523,7 +523,7 @@ repair leaves the scan flops alone (they are on the don't-use list). The masters
 the threshold layers, so no wire is routed again; the stage times hold again and stops if the swap
 breaks it (record *Tile route 9: ECO passes on sign-off's port budgets, threshold swap*).
 
-After the second pass the cluster's chain runs a scan port stage (``flow/scripts/cluster_scan_ports.tcl``,
+After the first pass the cluster's chain runs a scan port stage (``flow/scripts/cluster_scan_ports.tcl``,
 ``make cluster-eco-scan``, ``build/cluster/5_3_eco_scan.odb``) on the chains between the cluster's
 scan ports and the tiles. Flat timing of run *cluster route 9* missed setup on four of these paths,
 by up to 14.5 ps, where the cluster's sign-off on the tile's views met them: the views give each
@@ -537,6 +537,14 @@ with the first pass's settings, which times it on the extraction, repairs and ro
 without wires (record *Cluster route 10: scan port repeaters*). Since the functional mode's setup
 check from the ``scan_in`` ports was declared false (section "Port budgets"), the stage's sizing
 serves the scan_out paths, the hold checks and the edges on those chains; it was kept unchanged.
+
+The cluster's chain ends with a slew pass (``make cluster-eco-slew``,
+``build/cluster/5_3_eco_slew.odb``): the ECO script once more, with the second pass's settings, on
+the scan port stage's database and its extraction. The scan port stage's rerouting had left one
+net over the slew limit, ``u_tile7``'s ``tx_flit[24]`` to the six entries of switch input 7's FIFO
+at 320.6 ps at SS against 320 ps (run *cluster sign-off 12*); on that extraction no other pin read
+over 304 ps, the 5% margin, so the pass buffers that net alone (record *Cluster route 15: slew
+pass*).
 
 Status
 ~~~~~~

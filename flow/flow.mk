@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 # The platform lists DFFHQx4 for every flop, and it has no scan twin, so synthesis may not use it.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-eco-vt tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco2 cluster-eco-vt cluster-eco-scan cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-eco-vt tile-final tile-image tile-abstract cluster-synth cluster-floorplan cluster-gpl cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco2 cluster-eco-vt cluster-eco-scan cluster-eco-slew cluster-final cluster-check cluster-power-sources cluster-abstract FORCE
 FORCE:
 
 # Content stamps
@@ -229,6 +229,17 @@ build/cluster/5_3_eco_scan.odb: build/cluster/stamp/5_3_eco_scan
 	$(call route_recipe,cluster,cluster_scan_ports,$(cluster_SCAN_INPUT),$(cluster_ECO_SCAN_SETTINGS))
 
 cluster-eco-scan: build/cluster/5_3_eco_scan.odb
+
+# Cluster slew pass
+# A second pass of the ECO script, with the settings that flow/cluster/route.mk gives, on the scan
+# port stage's database and its extraction.
+build/cluster/stamp/5_3_eco_slew: build/cluster/5_3_eco_scan.odb FORCE
+	$(call content_stamp,$(ROUTE_STAMPS) build/cluster/vars.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/reset_tree.tcl build/cluster/5_3_eco_scan.odb,$(cluster_ECO_SLEW_SETTINGS))
+
+build/cluster/5_3_eco_slew.odb: build/cluster/stamp/5_3_eco_slew
+	$(call route_recipe,cluster,eco,build/cluster/5_3_eco_scan.odb,$(cluster_ECO_SLEW_SETTINGS))
+
+cluster-eco-slew: build/cluster/5_3_eco_slew.odb
 
 # Routed tile picture
 # M2 to M5 are drawn, without the M6 straps and the cells' own layers, so that the routes show.

@@ -74,8 +74,16 @@ cluster_ECO_SCAN_SETTINGS = $(cluster_ECO_SETTINGS) SCAN_PORT_BUFFER='$(CLUSTER_
 # cluster-eco2.
 cluster_SCAN_INPUT = build/cluster/5_3_eco.odb
 
-# Routed database of the cluster: the scan port stage's
-cluster_ROUTED = build/cluster/5_3_eco_scan.odb
+# Slew pass on the scan port stage's database
+# Rerouting in the scan port stage of run cluster route 14 lengthened one net: u_tile7's tx_flit[24]
+# to the six entries of switch input 7's FIFO read 320.6 ps at SS on the stage's extraction, over the
+# 320 ps limit, and cluster sign-off 12 failed electrical on its six D pins. No other pin read over
+# 304 ps (the 5% margin), and the path has 707 ps of setup slack. The second pass's settings buffer
+# only nets over the margin on the extraction, and take no critical net off.
+cluster_ECO_SLEW_SETTINGS = $(cluster_ECO_2_SETTINGS)
+
+# Routed database of the cluster: the slew pass's
+cluster_ROUTED = build/cluster/5_3_eco_slew.odb
 
 # Final stage
 # The tiles' GDS is merged into the cluster's.
