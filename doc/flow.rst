@@ -549,32 +549,11 @@ pass*).
 Status
 ~~~~~~
 
-The newest tile is that of run *tile route 7* (record *Tile route 7*): after its ECO stage setup
--14.9 ps, hold +9.5 ps and 18 slew pins, on extracted wires. The table and the paragraph after it
-are those of run *tile route 3*, kept for the ECO history. The figures are at the slow corner
-for setup and the fast one for hold.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Result
-   * - clock tree, after repair
-     - setup WNS -22.1 ps, hold WNS +4.2 ps; 2,469 hold buffers; 12,867 um2, 61%
-   * - global route, after the last repair on the fresh routes
-     - no overflow; registers at 221 to 271 ps; setup WNS -35.6 ps, hold WNS +10.0 ps
-   * - detailed route
-     - 542,419 um of wire, 751,119 vias, no router marker
-   * - final, extracted
-     - setup WNS -72.8 ps, TNS -33.2 ns; hold WNS -4.6 ps; 270 pins over the slew limit; 12,929
-       um2, 62%
-
-The ECO stage on this tile stopped in detailed routing on a pin without an access point (run *tile
-ECO 3*). With the access check it routes with no marker, meets hold (+9.4 ps) and leaves 89 slew
-pins, but setup falls to -85.8 ps (run *tile ECO 4*), so the tile's chain keeps the detailed route.
-The same figures came out of a rebuild from a clean build folder (record *Tile route 3*). Earlier ECO runs on the tile of run *tile
-route 2* took setup to -64.1 ps with hold at -2.5 ps (run *tile ECO 1*), and to -142.4 ps with
-hold met (run *tile ECO 2*).
+The newest runs are *tile route 14* (record *Cluster route 14: link value, SRAM bank corner
+derates, bank power*) and *cluster route 15* (record *Cluster route 15: slew pass*); both levels
+pass sign-off (runs *tile sign-off 16* and *cluster sign-off 13*). Stage-by-stage figures of the
+tile before the ECO was in its chain are in record *Tile route 3*, and the ECO runs that led to
+the present chain in the records of runs *tile ECO 1* to *tile ECO 7*.
 
 Tile abstract
 -------------

@@ -853,7 +853,7 @@ tiles.
      - *Cluster route 14*
    * - cluster route 14
      - 1ec6cc8 (tile of tile route 14)
-     - final, after the ECO pass and the scan port stage; not signed off
+     - final, after the ECO pass and the scan port stage; superseded by cluster route 15
      - +1.84
      - 0
      - +10.01
@@ -861,6 +861,36 @@ tiles.
      - 0 router markers
      - n/a
      - *Cluster route 14*
+   * - cluster sign-off 12
+     - 1ec6cc8 (cluster route 14)
+     - full sign-off run, stopped with the session before power, IR and DRC ended: ``electrical`` failed (6 pins at up to 320.6 ps against 320 ps)
+     - +1.8
+     - 0
+     - +10.0
+     - n/a
+     - not run to its end
+     - n/a
+     - *Cluster route 14*
+   * - cluster route 15
+     - 5a55103 (cluster route 14 with the slew pass)
+     - final, after the slew pass
+     - +1.85
+     - 0
+     - +10.01
+     - n/a
+     - 0 router markers
+     - n/a
+     - *Cluster route 15: slew pass*
+   * - cluster sign-off 13
+     - 5a55103 (cluster route 15; tile sign-off 16), after ``--record --only power``
+     - full sign-off run: **SIGNOFF PASS**
+     - +1.9
+     - 0
+     - +10.0
+     - n/a
+     - 0 router markers; no deck class beyond stock
+     - n/a
+     - *Cluster route 15: slew pass*
 
 The cell counts, the ``LANES`` setting and the outlines are recorded in
 *First synthesis: cell counts, LANES and outlines*.

@@ -17,7 +17,7 @@ cluster,excepted_endpoints,18
 cluster,exceptions,3
 cluster,hold_slack_ns,0.010001
 cluster,period_ns,1.06666
-cluster,power_mw,359.028
+cluster,power_mw,382.507
 cluster,setup_slack_ns,0.000974
 cluster,synth_cells,32199
 cluster,timed_endpoints,30654

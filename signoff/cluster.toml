@@ -49,10 +49,9 @@ reason = "scan flops are swapped in and chains stitched after placement"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-# Each SRAM bank counts 3.0 mW at full rate (Tringa compute cluster specification, Power grid). Its
-# Liberty view gives 2.651 mW, since the bank is clocked every cycle: 1.345 pJ on each clock edge, both
-# edges, at 937.5 MHz (2.522 mW), and 0.129 mW of leakage. The rest is added to each bank here.
-macro_mw.fakeram_256x64 = 0.349
+# Each SRAM bank counts 3.0 mW at full rate (Tringa compute cluster specification, Power grid). The
+# banks are not macros of the cluster's layout: each tile instance counts its own sign-off run's
+# power, in which the tile's power table adds 0.349 mW to each bank's 2.651 mW Liberty figure.
 
 # Ports that the register block leaves unread or constant
 [[allow]]

@@ -18,65 +18,22 @@ both sides), drawn from its GDS by `make tile-image`. Later cluster runs
 placed the tiles and the spine in the same places; their own placements were
 not drawn.
 
-**Status, commit 1ec6cc8 (record *Cluster route 14*): the tile is signed
-off, the cluster is laid out and its sign-off is not yet run.** Since the
-runs below, the RTL (the link value of `JAL` and `JALR` at 0x3FFC is now
-0x4000), the constraints (corner derates of the SRAM banks, *Tringa physical
-flow*, section "SRAM corner factors"), the bank power in sign-off (3.0 mW a
-bank) and the hand-off (stand-alone SDCs of both modes, the IR report)
-changed, and both levels were laid out again from an empty `build/`:
+**Status, commit 5a55103 (records *Cluster route 14* and *Cluster route
+15: slew pass*): both levels are signed off.** The tile of run *tile route
+14* passes run *tile sign-off 16* (**SIGNOFF PASS**, 29 checks) and the
+cluster of run *cluster route 15* passes run *cluster sign-off 13*
+(**SIGNOFF PASS**, 30 checks, `levels` on the tile's PASS). Flat timing,
+the slack into and out of the SRAM banks, the IR-drop sum, flat gate-level
+BIST, scan shift and scan isolation pass on those final databases, and
+`make handoff` collected the hand-off from them. Open: the tile's
+utilization (pending row `tile_utilization`) and the tile tree's latency
+budget (below).
 
-- Tile, run *tile route 14*: no overflow, no router marker (506,543 um of
-  wire); run *tile sign-off 16*: **SIGNOFF PASS**, 29 checks, setup
-  +5.94 ps at SS, hold +9.99 ps at FF (estimates: they rest on the banks'
-  typical view with derived corner factors), IR drop 0.48% at 45.6 mW,
-  clock-pin slew 48.6 ps at TT, DRC no class beyond stock in 46 of 228
-  windows (23,238 stock markers); SLVT 28.5% of 51,014 cells; utilization
-  49.3% (open, pending row `tile_utilization`). Run *tile sign-off 15*, the
-  same run before the power figure was recorded again, failed only
-  `record` (45.602 mW against 42.666 mW, the bank power added).
-- Slack into and out of the tile's banks (`make check-bank-timing`, run
-  *tile route 14*), all estimates: at SS setup into the banks +40.35 ps and
-  out of them +321.74 ps; at FF hold into the banks +10.37 ps and out of them
-  +134.56 ps; no bank pin fails.
-- Cluster, run *cluster route 14*, on the new tile's views: routed with no
-  router marker; after the scan port stage setup +1.84 ps and hold +10.01 ps
-  on its own extraction. Its sign-off, flat timing, the IR-drop sum, gate
-  BIST, scan checks and the hand-off are **not run on it yet**, so the
-  cluster's figures below are those of commit 83b42a7 and do not hold for
-  this commit.
-
-Figures below this paragraph, unless named above, are of commit 83b42a7
-(runs *tile route 13*, *tile sign-off 14*, *cluster route 13*, *cluster
-sign-off 11*); their setup and hold figures rest on the banks' typical view
-with a 10% derate only, and are estimates.
-
-The tile (outline 113.4 x 185.22 um), run *tile route 13*, came out the same
-as run *tile route 12* at every stage compared, and run *tile sign-off 14*
-passes sign-off's `record` check against run *tile sign-off 13*: setup
-+1.6 ps at SS, hold +9.9 ps at FF, clock-pin slew 36.1 ps at TT against
-60 ps, no data-pin slew or capacitance miss, IR drop 0.43%, DRC clean beyond
-the stock classes in the windows run, LVS passing, SLVT 28.7%, both scan
-chains shift. Its utilization (49.3% of the free area against 56%) is the
-project's own check and stays open.
-
-The cluster (outline 500 x 450 um), run *cluster route 13*, and run
-*cluster sign-off 11*: setup +0.97 ps at SS in func (inside the switch, from
-input 7's FIFO head to output 2's `out_flit[62]`), shift +4.47 ns, hold
-+10.0 ps at FF, no slew or capacitance miss (worst 304.0 ps against 320 ps), IR drop 1.14% on VDD and 1.10% on VSS at 359.0 mW, DRC clean beyond the stock classes
-in the windows run, LVS passing; `levels` passes on the tile's PASS. On its
-final netlists with the tile's: flat timing meets setup at SS (+0.97 ps, the
-same switch path) and hold at FF (+9.93 ps; tile inputs +28.8 ps; crossings
-met, hold +14.1 ps, setup +2.7 ps from `cfg_clk` into `clk`), the IR-drop sum
-at 1.25 times peak is 1.95% on VDD and 1.88% on VSS, flat gate-level BIST passes all 64 banks in
-four runs, all 18 scan chains shift, SLVT 25.1%, scan inputs isolated in
-func (record *Cluster route 13*).
-
-Earlier sign-offs: runs *tile sign-off 9* and *cluster sign-off 8*
-(commits 899dbf1 and d438bc4) passed on databases that the current commit
-no longer builds; the clock-tree stage was rebuilt after them (records *Tile
-tree 2*, *Tile route 10* to *Tile route 12*), so the tile's port registers
-come at 225.0 ps, the farthest 19.6 ps from the mean.
+Every setup and hold figure in this file is an **estimate**: the kit gives
+the SRAM banks only a typical view, and the banks are timed at SS and FF
+with corner factors derived from the kit's own cells (*Tringa physical
+flow*, section "SRAM corner factors": late delay 1.623, early 0.657, setup
+check 1.584, hold check 1.485).
 
 **RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
 b408154). From here on, an RTL change needs a reason from a
@@ -91,85 +48,85 @@ setup misses of run *tile sign-off 5* (record *Tile route 5*); the scoreboard
 array `vector_wait_q` of `fetch_issue` declared packed (commit 1a6b81c, no
 change of function), because synthesis had inferred the unpacked array as a
 memory of two 64-bit words whose register bits no longer paired by name with
-the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*.
+the RTL's, which failed sign-off's `rtl` check in run *tile sign-off 6*;
+the link value of `JAL` and `JALR` (commit 8bc2dc7), which wrapped to 0 at
+0x3FFC against *Tringa compute cluster specification*, section "Scalar
+instructions" (the bench's case `link_top` failed before the mend).
 
 ## Targets
 
 Figures are from the runs named, listed in `runs/runs.rst`: the tile of run
-*tile route 13* and its sign-off run *tile sign-off 14* (commit 83b42a7; the
-same figures as runs *tile route 12* and *tile sign-off 13*); the cluster of
-run *cluster route 13* (commit 83b42a7) and its sign-off run *cluster
-sign-off 11* (commit 8c20765); flat timing, the IR-drop sum, scan shift,
-scan isolation and flat gate-level BIST on those final databases (record
-*Cluster route 13*). The sign-off figures are also in `runs/signoff.csv`.
+*tile route 14* and its sign-off run *tile sign-off 16* (commit 1ec6cc8,
+record *Cluster route 14*); the cluster of run *cluster route 15* and its
+sign-off run *cluster sign-off 13* (commit 5a55103, record *Cluster route
+15: slew pass*); flat timing, bank timing, the IR-drop sum, scan shift,
+scan isolation and flat gate-level BIST on those final databases (same
+record). `runs/signoff.csv` holds the figures that sign-off's `record` check
+compares; its power rows were written by runs *tile sign-off 15* and
+*cluster sign-off 13*'s `--record --only power` runs, its other rows by
+earlier runs, within that check's tolerance of these.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured (setup and hold: estimates) | Run | State |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | estimates (banks typical-only); now tile +5.94 ps (tile sign-off 16); before: tile +1.6 ps (`ex_vector_store` into a vector register-file row), shift +4.49 ns; cluster +0.97 ps (input 7's FIFO head into output 2's `out_flit[62]` in the switch), shift +4.47 ns; flat +0.97 ps on the same path; setup from `scan_in` false in func (proof: `make check-scan-isolation`) | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
-| Hold, FF, 8 ps | met | estimates (banks typical-only); now tile +9.99 ps (tile sign-off 16); before: tile +9.9 ps; cluster +10.0 ps; flat +9.93 ps, tile inputs +28.8 ps at worst; `clk`/`cfg_clk` crossings met, hold +14.1 ps and setup +2.7 ps at worst | tile sign-off 14, cluster sign-off 11, flat timing on cluster route 13 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 0.3085 ns against 0.32 ns); cluster: none (worst 304.0 ps) | tile sign-off 14, cluster sign-off 11 | met |
-| Tile clock tree | about 200 ps at SS, registers within 20 ps; clock-pin edges at most 60 ps | port registers at a mean of 225.0 ps at SS, the farthest 19.6 ps from it; clock-pin edges at most 36.1 ps at TT (sign-off's clocks check passes) | tile sign-off 13 | mean 5 ps over the band's top (open) |
-| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 14.0 ps of their mean (454.2 ps for `clk`) and 3.2 ps (469.6 ps for `cfg_clk`) at SS at sign-off; clock-pin edges at most 28.9 ps at TT (sign-off's clocks check passes); flat at SS: tiles' registers at means of 435.9 to 445.7 ps, the cluster's `clk` registers 454.2 ps, `cfg_clk` registers 469.6 ps | cluster sign-off 11, flat timing on cluster route 13 | met |
-| Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 505,970 um of wire; sign-off's routing check passes | tile route 12, tile sign-off 13 | met |
-| Cluster routing | no router marker | no overflow, no marker after detailed routing, after the ECO pass and after the scan port stage; 556,308 um of wire, 538,248 vias; sign-off's routing check passes | cluster route 13, cluster sign-off 11 | met |
-| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95); every `scan_in` isolated from the registers with `scan_en` at 0 | tile route 13, cluster route 13 | met |
+| Setup at 937.5 MHz, SS, 5% OCV, 32 ps | met at sign-off | tile +5.94 ps, shift +4.49 ns; cluster +1.85 ps (`u_axi_regs/read_address[5]` into `u_control_regs/read_data[13]`, `cfg_clk` to `clk`), shift +4.47 ns; flat +1.85 ps on the same path; into the banks +40.35 ps, out of them +321.74 ps; setup from `scan_in` false in func (proof: `make check-scan-isolation`) | tile sign-off 16, cluster sign-off 13, flat timing and bank timing on cluster route 15 | met |
+| Hold, FF, 8 ps | met | tile +9.99 ps; cluster +10.01 ps; flat +9.99 ps, tile inputs +31.38 ps at worst; into the banks +10.37 ps, out of them +134.56 ps; `clk`/`cfg_clk` crossings met, hold +14.04 ps and setup +1.85 ps at worst | tile sign-off 16, cluster sign-off 13, flat timing on cluster route 15 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | tile: none at any corner (worst 295.5 ps against 320 ps); cluster: none (worst 302.4 ps; 19.2 fF against 23.04 fF) | tile sign-off 16, cluster sign-off 13 | met |
+| Tile clock tree | about 200 ps at SS, registers within 20 ps; clock-pin edges at most 60 ps | port registers at a mean of 231.7 ps at SS, the farthest 32.2 ps from it (sign-off's limit 53.3 ps); clock-pin edges at most 48.6 ps at TT (sign-off's clocks check passes) | tile sign-off 16 | mean 32 ps over the band's top and spread over 20 ps (open) |
+| Cluster clock tree | tile pins matched, spine registers at the tiles' register latency | port registers within 12.5 ps of their mean (466.5 ps for `clk`) and 3.0 ps (484.2 ps for `cfg_clk`) at SS; clock-pin edges at most 28.8 ps at TT (sign-off's clocks check passes); flat at SS: tiles' registers at means of 443.9 to 452.8 ps, the cluster's `clk` registers 466.5 ps | cluster sign-off 13, flat timing on cluster route 15 | met |
+| Tile routing | no router marker | no marker after detailed routing and after each ECO pass; 507,366 um of wire, 710,953 vias; sign-off's routing check passes | tile route 14, tile sign-off 16 | met |
+| Cluster routing | no router marker | no overflow, no marker after detailed routing and after each ECO stage; 556,382 um of wire, 540,008 vias; sign-off's routing check passes | cluster route 15, cluster sign-off 13 | met |
+| Scan | every chain shifts on the final netlist | tile: 2 chains of 3,400 and 3,399 flops pass; cluster: all 18 chains pass (16 through the tiles, the cluster's own `clk` chain of 7,137 flops and `cfg_clk` chain of 95); every `scan_in` isolated from the registers with `scan_en` at 0 | tile route 14, cluster route 15 | met |
 | Throughput | 16 MACs a cycle in the cluster | 16.000 | bench `workload` | met on RTL |
 | Flits | one a cycle each way per tile | 1.000 (lowest of 16 rates) | bench `workload` | met on RTL |
 | Load-to-use | at most 4 cycles | 4 | bench `latency` | met on RTL |
 | Tile to tile | at most 6 cycles | 5 | bench `latency` | met on RTL |
-| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 13 (tile route 13) | met |
-| Coverage | 90% of lines and branches | tile 100% and 100%; cluster 99.8% and 99.8% | tile sign-off 14, cluster sign-off 11 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | tile 30 and 18; cluster 30 and 19 | tile sign-off 14, cluster sign-off 11 | met; survivors listed below |
-| SLVT share | at most 32% of cells | tile 28.7% of 50,990 cells, cluster 25.1% of 39,624 cells | `make check-vt` on tile route 13 and cluster route 13 | met |
-| Tile utilization | 56% of the free area | 49.3% routed (run *tile route 13*, as *tile route 12*; 48.7% on run *tile route 11*, 50.3% on run *tile route 9*); outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 13 | open |
-| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.95% on VDD and 1.88% on VSS (limit 3%) (`make check-ir-sum`); tile 0.43% at 42.7 mW, cluster grid 1.14% at 359.0 mW | tile sign-off 14, cluster sign-off 11 | met |
-| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (23,150 stock markers in 13 rules); cluster: none beyond stock in 450 of 2,250 windows (404,116 stock markers in 17 rules); LVS passes at both levels (traced without a device deck); other window draws passed on earlier databases, four at the tile and one at the cluster (record *DRC draws 1*), and were not run again | tile sign-off 14, cluster sign-off 11, DRC draws 1 | met in the windows run |
-| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,877 synthesized, 50,990 placed | tile sign-off 14 | within the size limit |
-| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,624 placed | cluster sign-off 11 | within the size limit |
+| BIST | 64 banks pass on the final netlist | 64 on the flat final netlists of both levels, four runs (`make check-gate-bist`) | cluster route 15 (tile route 14) | met |
+| Coverage | 90% of lines and branches | tile 100% and 100%; cluster 99.8% and 99.8% | tile sign-off 16, cluster sign-off 13 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | tile 30 and 18; cluster 30 and 19 | tile sign-off 16, cluster sign-off 13 | met; survivors listed below |
+| SLVT share | at most 32% of cells | tile 28.5% of 51,014 cells, cluster 24.9% of 39,606 cells | `make check-vt` on tile route 14 and cluster route 15 | met |
+| Tile utilization | 56% of the free area | 49.3% routed (run *tile route 14*; 48.7% on run *tile route 11*, 50.3% on run *tile route 9*); outlines of 102.6 and 105.3 um overflowed in global routing (run *tile route 3*), and 108.0 um missed setup by 87 ps at placement and overflowed (run *tile outline 1*) | `make check-utilization` on tile route 14 | open |
+| Static IR drop | 3% per rail at 1.25 x peak | summed at 1.25 x: 1.99% on VDD and 2.08% on VSS (`make check-ir-sum`); tile 0.42% on VDD and 0.48% on VSS at 45.6 mW; cluster grid 1.17% and 1.18% at 382.5 mW; each bank counted at 3.0 mW | tile sign-off 16, cluster sign-off 13 | met |
+| DRC and LVS | no class beyond a stock block's | tile: no class beyond stock in 46 of 228 windows (23,238 stock markers in 13 rules); cluster: none beyond stock in 450 of 2,250 windows (402,848 stock markers in 18 rules); LVS passes at both levels (traced without a device deck); other window draws passed on earlier databases, four at the tile and one at the cluster (record *DRC draws 1*), and were not run again | tile sign-off 16, cluster sign-off 13, DRC draws 1 | met in the windows run |
+| Tile cells | planned 27,000 (limit 1.5 x 54,000) | 47,776 synthesized, 51,014 placed | tile sign-off 16 | within the size limit |
+| Cluster own cells | planned 15,000 (limit 1.5 x 30,000) | 32,199 synthesized, 39,606 placed | cluster sign-off 13 | within the size limit |
 
 ## What is closed and what is open
 
 Closed: specification, interface and integration documents; design review
 with 21 cases; both Murphi models (`make model`, outside CI); the
 reference model and assembler; full RTL, frozen; the self-checking testbench
-with coverage above the bar; constraints by mode for both levels; both levels
-placed, routed and streamed to GDS, with the ECO stages in each level's chain;
-the tile's sign-off (runs *tile sign-off 13* and *14*, SIGNOFF PASS); the
-cluster's sign-off (run *cluster sign-off 11*, SIGNOFF PASS); flat timing at
-both corners (setup, hold, tile-input hold and crossings met); the IR-drop
-sum; scan shift of all 18 chains, scan input isolation and flat gate-level
-BIST on the final netlists; the project's own checks for SLVT share and
-four-state reset; the hand-off views (`make handoff`) from run *cluster
-route 13*.
+with coverage above the bar; constraints by mode for both levels, with the
+banks' corner factors; both levels placed, routed and streamed to GDS, with
+the ECO stages in each level's chain; the tile's sign-off (run *tile
+sign-off 16*, SIGNOFF PASS); the cluster's sign-off (run *cluster sign-off
+13*, SIGNOFF PASS); flat timing at both corners (setup, hold, tile-input
+hold, crossings and the banks met); the IR-drop sum; scan shift of all 18
+chains, scan input isolation and flat gate-level BIST on the final
+netlists; the project's own checks for SLVT share and four-state reset; the
+hand-off (`make handoff`) from run *cluster route 15*, with the IR report and
+stand-alone SDCs of both modes.
 
 Open:
 
-- the cluster of commit 1ec6cc8 (run *cluster route 14*) is routed but not
-  signed off. Run *cluster sign-off 12* (`signoff run signoff/cluster.toml
-  -j 14`) had, when this was written, passed slack (all 30 items), lvs,
-  crossings, mutants, coverage, gatesim and corners, and **failed
-  electrical**: 6 pins over the 320 ps slew limit at SS in both modes, the
-  worst 320.6 ps at `u_switch/g_input[7].g_tile.u_fifo/g_entry[1].stored[24]`;
-  its power, IR and DRC checks had not ended. That net needs a repair (an
-  ECO on the routed database) that was not made; its flat timing (with the bank derates), IR-drop sum with the
-  3.0 mW banks, gate-level BIST, scan checks and hand-off (`make handoff`,
-  whose stand-alone SDC script has not run yet) are not run on it.
-- the tile tree's port registers at a mean of 225.0 ps at SS with the
-  farthest 19.6 ps from it, against a budget of about 200 ps within 20 ps
-  (sign-off's own limit of 53.3 ps passes). Groups of at most 12 registers
-  under each gate put three or four row buffers on each gate, 9 ps later
-  than run *tile route 11*'s 216.3 ps, which had clock-pin edges over the
-  60 ps limit.
+- the tile tree's port registers at a mean of 231.7 ps at SS with the
+  farthest 32.2 ps from it, against a budget of about 200 ps within 20 ps
+  (sign-off's own limit of 53.3 ps passes; run *tile sign-off 13* had 225.0
+  ps and 19.6 ps). Groups of at most 12 registers under each gate put three
+  or four row buffers on each gate.
 - tile utilization below 56% (49.3%; pending row `tile_utilization`):
   outlines of 102.6, 105.3 and 108.0 um did not route or time (records
   *Tile route 3* and *Tile outline 1*); the height is set by the four
   stacked banks.
+- the stand-alone hand-off SDCs were read by a fresh `sta` session only by
+  hand, in a scratch folder (record *Cluster route 15: slew pass*); the
+  project has no script that repeats that read.
 
 Known weaknesses:
 
-- The cluster's setup margin at sign-off is +0.97 ps (a switch path), and
-  flat timing's worst crossing setup is +2.7 ps (`cfg_clk` into `clk`, run
-  *cluster route 13*; +46.5 ps in run *cluster route 12*); neither was looked
+- The cluster's setup margin at sign-off and in flat timing is +1.85 ps, on
+  a crossing from `cfg_clk` into `clk` (`u_axi_regs/read_address[5]` into
+  `u_control_regs/read_data[13]`, run *cluster route 15*; +2.7 ps in run
+  *cluster route 13*, +46.5 ps in run *cluster route 12*); it was not looked
   into.
 - The functional mode's false setup paths from `scan_in` rest on the
   project's structural proof; sign-off's crossing check takes the sixteen
@@ -207,15 +164,16 @@ Known weaknesses:
 - The figures of this commit's runs and of the earlier signed-off runs
   (*tile sign-off 9*, *cluster sign-off 8*) come from different clock-tree
   and ECO scripts; the earlier databases are not rebuilt by this commit.
-- The tile's setup margin at sign-off is 1.6 ps, and flat timing found hold
+- The tile's setup margin at sign-off is 5.94 ps, and flat timing found hold
   inside a block 4 to 6 ps worse than alone in earlier runs; in run
-  *cluster route 12* flat hold inside the tiles is +21.6 ps at SS and the
-  worst flat hold, +9.93 ps at FF, matches the tile's own.
+  *cluster route 15* flat hold inside the tiles is +21.44 ps at SS and the
+  worst flat hold, +9.99 ps at FF, matches the tile's own.
 - Mutants that survive the bench, each explained in `doc/verification.rst`:
-  at the cluster the `!bist_busy` guard on the local store's `hold_issue`; at
-  the tile a change to when a blocked fetch is served, a vector scoreboard
-  count without reset, and a change to `branch_mispredict` that no output
-  shows.
+  at the cluster the `!bist_busy` guard on the local store's `hold_issue`
+  (run *cluster sign-off 13*); at the tile a change to when a blocked fetch
+  is served and a change to `branch_mispredict` that no output shows (run
+  *tile sign-off 16*), and in earlier runs a vector scoreboard count without
+  reset.
 - The AXI readies are registers, so a handshake at the first `cfg_clk` edge
   at which `rst_n` is low still completes; its write has no effect. The
   interface document states this one-edge window.
@@ -308,9 +266,8 @@ Known weaknesses:
   were then written from the clock-tree database. Runs named before run
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
-- CI has not run on commit 1ec6cc8 or later, which add the step
-  `bank-derate-current` and change the flat timing fixture test (both run
-  here by hand and passing).
+- CI has not yet run here on commit 5a55103 or later (see the next item for
+  the last timed run).
 - CI took 818 s (14 steps passing, with the scan isolation fixture test)
   on a fresh clone of commit 1619a9e with an empty HOME, under its 20-minute
   aim (1,008 s on commit b24b794, 905 s on commit f8a1c1a);
@@ -370,7 +327,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs Debian's
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final` | the tile's clock tree, global and detailed routes, final database and GDS |
 | `make tile-eco`, `make tile-eco2`, `make tile-eco-vt` | the tile's ECO passes on its routed database and the threshold swap of the registers that capture the last setup misses |
 | `make cluster-cts`, `make cluster-grt`, `make cluster-route`, `make cluster-final` | the cluster's clock trunk and tree, routes, final database and GDS |
-| `make cluster-eco`, `make cluster-eco2`, `make cluster-eco-scan` | the cluster's ECO passes on its routed database and the scan port stage |
+| `make cluster-eco`, `make cluster-eco2`, `make cluster-eco-scan`, `make cluster-eco-slew` | the cluster's ECO passes on its routed database, the scan port stage and the slew pass after it |
 | `make tile-abstract`, `make cluster-abstract`, `make handoff` | the tile's views for the cluster, and the cluster's hand-off views |
 | `make cluster-power-sources` | the cluster's feed points under its bumps, for sign-off's IR check |
 | `make signoff` | every level to GDS, `signoff` on both, then the project's own checks |
