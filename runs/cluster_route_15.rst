@@ -1,7 +1,8 @@
 Cluster route 15: slew pass
 ===========================
 
-Commit 5a55103. The cluster of run *cluster route 14* (commit 1ec6cc8, on the tile of run *tile
+Commit 5a55103 for the layout; the cluster's sign-off ran with the power table of commit 8313e0a
+(below). The cluster of run *cluster route 14* (commit 1ec6cc8, on the tile of run *tile
 route 14*) through its scan port stage, then a new last stage of the cluster's chain, the slew
 pass (``make cluster-eco-slew``): the ECO script with the second pass's settings on the scan port
 stage's database and its extraction. No earlier stage ran again; the tile, its views and its

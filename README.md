@@ -10,16 +10,18 @@ which is 500 x 450 um.
 
 ![Placed cluster](doc/images/cluster_placed.png) ![Routed tile](doc/images/tile_routed.png)
 
-The pictures are the placed 500 x 450 um cluster of run *cluster route 3*
-(tiles blue, register block red, switch green, mesh port orange, other cells
-grey), drawn by `flow/scripts/cluster_image.tcl` during `make cluster-place`, and the routed
-tile of run *tile route 12* (M2 blue, M3 green, M4 red, M5 yellow, banks at
-both sides), drawn from its GDS by `make tile-image`. Later cluster runs
-placed the tiles and the spine in the same places; their own placements were
-not drawn.
+The pictures are the placed 500 x 450 um cluster of run *cluster route 14*,
+whose placement run *cluster route 15* kept (tiles blue, register block red,
+switch green, mesh port orange, other cells grey), drawn by
+`flow/scripts/cluster_image.tcl` (`make build/cluster/cluster_placed.png`,
+part of `make cluster-place`), and the routed tile of run *tile route 14*
+(M2 blue, M3 green, M4 red, M5 yellow, banks at both sides), drawn from its
+GDS by `make tile-image`.
 
-**Status, commit 5a55103 (records *Cluster route 14* and *Cluster route
-15: slew pass*): both levels are signed off.** The tile of run *tile route
+**Status, commit 8313e0a (records *Cluster route 14* and *Cluster route
+15: slew pass*): both levels are signed off.** The layout is that of commit
+5a55103; commit 8313e0a changed only the cluster's power table (with which
+the cluster's sign-off ran), the records and the documents. The tile of run *tile route
 14* passes run *tile sign-off 16* (**SIGNOFF PASS**, 29 checks) and the
 cluster of run *cluster route 15* passes run *cluster sign-off 13*
 (**SIGNOFF PASS**, 30 checks, `levels` on the tile's PASS). Flat timing,
@@ -58,7 +60,7 @@ instructions" (the bench's case `link_top` failed before the mend).
 Figures are from the runs named, listed in `runs/runs.rst`: the tile of run
 *tile route 14* and its sign-off run *tile sign-off 16* (commit 1ec6cc8,
 record *Cluster route 14*); the cluster of run *cluster route 15* and its
-sign-off run *cluster sign-off 13* (commit 5a55103, record *Cluster route
+sign-off run *cluster sign-off 13* (layout of commit 5a55103, sign-off configuration of commit 8313e0a, record *Cluster route
 15: slew pass*); flat timing, bank timing, the IR-drop sum, scan shift,
 scan isolation and flat gate-level BIST on those final databases (same
 record). `runs/signoff.csv` holds the figures that sign-off's `record` check
