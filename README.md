@@ -268,9 +268,10 @@ Known weaknesses:
   were then written from the clock-tree database. Runs named before run
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
-- CI has not yet run here on commit 5a55103 or later (see the next item for
-  the last timed run).
-- CI took 818 s (14 steps passing, with the scan isolation fixture test)
+- CI took 1,771 s (15 steps passing) on a fresh clone of commit d673d91
+  with an empty HOME, over its 20-minute aim: the tile's placement from an
+  empty build took 1,325 s of it and the cluster bench 682 s.
+- Earlier, CI took 818 s (14 steps passing, with the scan isolation fixture test)
   on a fresh clone of commit 1619a9e with an empty HOME, under its 20-minute
   aim (1,008 s on commit b24b794, 905 s on commit f8a1c1a);
   earlier runs on this machine took 21 to 37 minutes, so the margin depends
