@@ -196,10 +196,11 @@ is needed after every change to the testbench.
 Run time and results
 ~~~~~~~~~~~~~~~~~~~~
 
-The final netlists do not exist yet, so the check has not run on them, and ``make
-check-gate-bist`` fails on the missing ``build/tile/6_final.v``. The cluster has no placed database
-yet either, so every run below used the cluster's synthesized netlist, without scan stitching.
-All runs used 3 cores.
+On the final netlists of runs *tile route 14* and *cluster route 15*, ``make check-gate-bist``
+passes all 64 banks in each of its four runs (seed1, seed2, seed3, ones; record *Cluster route 15:
+slew pass*). The runs in the table below were made earlier, while the script was developed, on the
+cluster's synthesized netlist without scan stitching, before the cluster was placed. They used 3
+cores.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,8 @@ database, the levels inside the tile are joined with ``/`` (``u_tile5.u_local_st
 the RTL form finds no bank there.
 
 The check does not cover timing, since the cells have no delays, nor the other testbench runs,
-nor scan capture. It has not run on a placed or final cluster.
+nor scan capture. Its fault runs (above) were made on the synthesized cluster only; on the final
+netlists only the four passing runs were made.
 
 Timing and IR drop across both levels
 -------------------------------------
@@ -449,8 +451,10 @@ expected message.
 Flat timing results so far
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final netlists and SPEFs do not exist yet, so the check has no result, and ``make
-check-flat-timing`` fails::
+On the final netlists and SPEFs of runs *tile route 14* and *cluster route 15*, ``make
+check-flat-timing`` ends with ``FLAT-TIMING DONE`` at both corners: worst setup +1.85 ps at SS and
+worst hold +9.99 ps at FF, estimates, with no failing path in any section (record *Cluster route
+15: slew pass*). Without those files it fails, for example::
 
    FLAT-TIMING FAIL: missing input build/tile/6_final.v
 
