@@ -64,6 +64,8 @@ signoff-checks: signoff-tile signoff-cluster
 # Each mode's SDC is handed off stand-alone: its port file inlined and the port budgets' reference
 # pins, which the project's SDC measures with the sign-off tool's at_mean_arrival, written as values
 # (flow/scripts/handoff_sdc.tcl, on the routed cluster). The IR-drop report is that of make check-ir-sum.
+# The target ends by reading each mode's SDC in a fresh sta session beside the hand-off's netlist and
+# SPEF (make check-handoff).
 HANDOFF_SDCS = build/cluster/handoff/cluster_func.sdc build/cluster/handoff/cluster_shift.sdc
 HANDOFF_VIEWS = build/cluster/6_final.gds build/cluster/cluster.lef build/cluster/cluster_slow.lib \
   build/cluster/cluster_fast.lib build/cluster/6_final.v build/cluster/6_final.spef \
@@ -94,6 +96,7 @@ handoff: $(HANDOFF_VIEWS)
 	cp build/ir/ir_report.txt build/handoff/ir_report.txt
 	cp build/cluster/cluster.lef build/cluster/cluster_slow.lib build/cluster/cluster_fast.lib \
 	  $(HANDOFF_SDCS) build/cluster/bump_map.csv build/handoff/
+	$(MAKE) check-handoff
 
 # Floorplan and scan targets on the placed tile
 floorplan-check: build/tile/3_place.odb

@@ -277,6 +277,40 @@ The check does not cover timing, since the cells have no delays, nor the other t
 nor scan capture. Its fault runs (above) were made on the synthesized cluster only; on the final
 netlists only the four passing runs were made.
 
+Hand-off constraints
+--------------------
+
+``make check-handoff`` (``tools/handoff_read.sh`` and ``tools/handoff_read.tcl``), also the last
+step of ``make handoff``, reads ``cluster_func.sdc`` and ``cluster_shift.sdc`` from the hand-off
+folder (``HANDOFF_DIR``, default ``build/handoff``), each in an ``sta`` session of its own, with
+the folder's ``cluster.v`` and ``cluster.spef``, the kit's SS Liberty of the three thresholds and
+the tile's slow view (``HANDOFF_TILE_LIB``, default ``build/tile/tile_slow.lib``, which the
+hand-off does not hold). A mode fails on a missing input, on a ``source`` line left in its SDC, on
+any warning or error that reading the netlist, the SPEF or the SDC prints, on a missing ``clk`` or
+``cfg_clk`` clock, and on a worst setup or hold slack that cannot be read; each mode's log is
+written beside the folder (``build/handoff.read_MODE.log``). The kit's Liberty files print
+warnings of their own and are read outside that watch.
+
+On the hand-off of run *cluster route 15* both modes pass: func setup +1.85 ps and hold +32.09 ps
+at SS, shift setup +4,467.08 ps and hold +34.48 ps (estimates). In a scratch folder holding the
+same netlist and SPEF it fails as it should on each of these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Result
+   * - the project's ``constraints/cluster_func.sdc``
+     - ``still sources a file: source constraints/cluster_ports.sdc``
+   * - the handed-off ``cluster_func.sdc`` with the ``cfg_clk`` reference pin renamed
+     - ``read_sdc ... failed: Error 130: cluster_func.sdc line 67, pin not found``, after
+       ``Warning 363: ... pin 'u_axi_regs/no_such_register/CLK' not found``
+   * - the handed-off ``cluster_func.sdc`` without its lines that name ``cfg_clk``
+     - ``read_sdc ... failed: ... can't read "config": no such variable``
+   * - a folder without the files
+     - ``missing input .../cluster.v``
+
 Timing and IR drop across both levels
 -------------------------------------
 

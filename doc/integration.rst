@@ -102,6 +102,11 @@ for its level:
      - the IR-drop report at 1.25 times peak power, the tile's and the
        cluster grid's drop summed on each rail
 
+``make handoff`` ends by reading each mode's SDC in a fresh ``sta`` session
+with the handed-off netlist and SPEF, the kit's SS Liberty and the tile's slow
+view, and fails if reading prints any warning or error (``make check-handoff``,
+*Project checks*, section "Hand-off constraints").
+
 The timing models and the tile's figures rest on a typical-only view of the
 SRAM banks, taken to the slow and fast corners by derived factors (*Tringa
 physical flow*, section "SRAM corner factors"), so their timing is an estimate.

@@ -90,7 +90,9 @@ build/cluster/handoff/cluster_shift.sdc`` wrote both files, each with 2 referenc
 netlist, its SPEF and the tile's slow view, both were read by a fresh ``sta`` session with the
 kit's SS Liberty, without an error or a warning beyond the kit's own Liberty warnings: func setup
 +1.85 ps (into ``u_control_regs/read_data[13]``), as on the stage's extraction; shift setup
-+4,467 ps. That read was made by hand in a scratch folder; no script of the project repeats it.
++4,467 ps. That read was first made by hand in a scratch folder; ``make check-handoff``, which
+``make handoff`` now ends with, repeats it on the hand-off folder and passed both modes (func
+setup +1.85 ps and hold +32.09 ps, shift setup +4,467.08 ps and hold +34.48 ps at SS).
 
 Sign-off
 --------

@@ -60,3 +60,8 @@ check-gate-bist:
 check-scan-isolation:
 	python3 tools/scan_isolation.py --tile $(GATE_BIST_TILE) --cluster $(GATE_BIST_CLUSTER) \
 	  --stdcell $(FLOW_HOME)/platforms/asap7/verilog/stdcell --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The hand-off's SDC of each mode read in a fresh sta session beside the hand-off's netlist and SPEF
+.PHONY: check-handoff
+check-handoff:
+	bash tools/handoff_read.sh

@@ -106,7 +106,8 @@ hold, crossings and the banks met); the IR-drop sum; scan shift of all 18
 chains, scan input isolation and flat gate-level BIST on the final
 netlists; the project's own checks for SLVT share and four-state reset; the
 hand-off (`make handoff`) from run *cluster route 15*, with the IR report and
-stand-alone SDCs of both modes.
+stand-alone SDCs of both modes, each read without a warning in a fresh
+`sta` session (`make check-handoff`).
 
 Open:
 
@@ -119,9 +120,6 @@ Open:
   outlines of 102.6, 105.3 and 108.0 um did not route or time (records
   *Tile route 3* and *Tile outline 1*); the height is set by the four
   stacked banks.
-- the stand-alone hand-off SDCs were read by a fresh `sta` session only by
-  hand, in a scratch folder (record *Cluster route 15: slew pass*); the
-  project has no script that repeats that read.
 
 Known weaknesses:
 
@@ -336,6 +334,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs Debian's
 | `make signoff` | every level to GDS, `signoff` on both, then the project's own checks |
 | `make checks` | SLVT share, utilization, four-state and scan-shift checks |
 | `make check-gate-bist`, `make check-flat-timing`, `make check-ir-sum` | flat gate-level BIST, flat timing and the summed IR drop, on final results |
+| `make check-handoff` | each hand-off SDC read in a fresh `sta` session beside the hand-off's netlist and SPEF (also the last step of `make handoff`) |
 | `make model` | the two Murphi models |
 | `make cases` | regenerates the test programs' images and expected results |
 
