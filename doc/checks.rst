@@ -308,6 +308,8 @@ same netlist and SPEF it fails as it should on each of these inputs:
        ``Warning 363: ... pin 'u_axi_regs/no_such_register/CLK' not found``
    * - the handed-off ``cluster_func.sdc`` without its lines that name ``cfg_clk``
      - ``read_sdc ... failed: ... can't read "config": no such variable``
+   * - an SDC that creates only ``clk``
+     - ``cluster_func.sdc creates no clock cfg_clk``
    * - a folder without the files
      - ``missing input .../cluster.v``
 
