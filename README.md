@@ -18,10 +18,12 @@ part of `make cluster-place`), and the routed tile of run *tile route 14*
 (M2 blue, M3 green, M4 red, M5 yellow, banks at both sides), drawn from its
 GDS by `make tile-image`.
 
-**Status, commit 8313e0a (records *Cluster route 14* and *Cluster route
+**Status, commit eb00a50 (records *Cluster route 14* and *Cluster route
 15: slew pass*): both levels are signed off.** The layout is that of commit
-5a55103; commit 8313e0a changed only the cluster's power table (with which
-the cluster's sign-off ran), the records and the documents. The tile of run *tile route
+5a55103; the commits after it changed only the cluster's power table
+(commit 8313e0a, with which the cluster's sign-off ran), the layout
+pictures, the hand-off's read check (`make check-handoff`), the records and
+the documents. The tile of run *tile route
 14* passes run *tile sign-off 16* (**SIGNOFF PASS**, 29 checks) and the
 cluster of run *cluster route 15* passes run *cluster sign-off 13*
 (**SIGNOFF PASS**, 30 checks, `levels` on the tile's PASS). Flat timing,
@@ -37,8 +39,8 @@ with corner factors derived from the kit's own cells (*Tringa physical
 flow*, section "SRAM corner factors": late delay 1.623, early 0.657, setup
 check 1.584, hold check 1.485).
 
-**RTL freeze** is declared at commit 9b9757d (the RTL itself last changed in
-b408154). From here on, an RTL change needs a reason from a
+**RTL freeze** is declared at commit 9b9757d (when it was declared, the RTL
+had last changed in b408154). From here on, an RTL change needs a reason from a
 report, a review case or a failing test. Changes since, each with its reason:
 the tile assertions wait for a first reset, for the gate-level simulation
 that failed in run *cluster sign-off 2* (record *Cluster gate-level
@@ -266,9 +268,10 @@ Known weaknesses:
   were then written from the clock-tree database. Runs named before run
   *tile route 7* were made with `make tile-final`, which asks for the
   database first and was not affected.
-- CI took 1,771 s (15 steps passing) on a fresh clone of commit d673d91
+- CI took 1,568 s (15 steps passing) on a fresh clone of commit eb00a50
   with an empty HOME, over its 20-minute aim: the tile's placement from an
-  empty build took 1,325 s of it and the cluster bench 682 s.
+  empty build took 1,168 s of it and the cluster bench 634 s (1,771 s on
+  commit d673d91).
 - Earlier, CI took 818 s (14 steps passing, with the scan isolation fixture test)
   on a fresh clone of commit 1619a9e with an empty HOME, under its 20-minute
   aim (1,008 s on commit b24b794, 905 s on commit f8a1c1a);
