@@ -135,7 +135,7 @@ What it leaves out:
 The model also warns when a program reads an integer or vector register, or a
 store word, before anything wrote it, because the hardware resets neither.
 
-``python3 model/tringa_model.py --selftest`` checks 74 cases:
+``python3 model/tringa_model.py --selftest`` checks 78 cases:
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +144,11 @@ store word, before anything wrote it, because the hardware resets neither.
      - Cases
      - Examples
    * - ``vfwmaccbf16`` elements
-     - 25
+     - 29
      - 0x3F000000 + 0x3F80 x 0x4000 = 0x40200000; ties to even both ways;
        a product of 2^128 kept exact; max + half an ulp to infinity;
-       2^-126 - 2^-151 rounding up to the smallest normal; NaN cases; zero signs
+       2^-126 - 2^-151 rounding up to the smallest normal; an infinity or a
+       NaN in either factor; NaN cases; zero signs
    * - ``vfadd.vv`` elements
      - 14
      - underflow to the sign of the exact value; (-0) + (-0) = -0;

@@ -534,7 +534,9 @@ offset, ignored address bits, every branch both ways, jumps and every CSR
 form, and ends by writing every register except its result pointer and then
 storing them all, so a register that changes while others are written shows
 in the results. ``isa_vec.s`` covers the multiply-accumulate, add and compare
-cases of the reference model, additions of equal exponents that cancel, a
+cases of the reference model, with infinities and NaNs both as ``vs1``,
+the multiplicand, and as ``vs2``, the multiplier (among them 0x7F81, the NaN
+whose fraction is 1), additions of equal exponents that cancel, a
 subtraction whose exponents differ by 17 and whose result is a rounding tie
 only if the sticky bit is clear, a chain of dependent lane operations, and
 every group size of vector load and store. It then has two moves write

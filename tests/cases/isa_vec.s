@@ -1,7 +1,7 @@
 # Vector arithmetic against the reference model
 # BF16 multiply-accumulate, FP32 add and compares on rounding, overflow,
-# underflow, signed zeros, subnormals, infinities and NaNs, four elements an
-# instruction, then register moves and every load and store group size.
+# underflow, signed zeros, subnormals, infinities and NaNs (in either factor of
+# a multiply), four elements an instruction, then register moves and every load and store group size.
 # Every result register goes to the mesh port.
 
         li   t0, 8 << 4
@@ -282,7 +282,7 @@ stored: vl8re64.v v0, (a1)
         csrw mailbox, t0
         ecall
 
-        .equ MAC_OPS, 7
+        .equ MAC_OPS, 8
         .equ ADD_OPS, 9
 
         .balign 64
@@ -301,6 +301,8 @@ mac_data:
         .dword 0x80003F80BF80BF80, 0x3F803F803F800000
         .dword 0x3F80000080000000, 0x3F8000013F800000
         .dword 0x398039803F810001, 0x398039803F813F80
+        .dword 0x3F8000003F800000, 0x3F8000003F800000
+        .dword 0xBF8000003F803F80, 0xFF80FF807F817F80
 
 add_data:
         .dword 0x3F8000013F800000, 0xFF7FFFFF7F7FFFFF, 0x3380000033800000, 0xFF7FFFFF7F7FFFFF
